@@ -1,0 +1,248 @@
+============================
+lammergeier-MPT interface
+============================
+
+This document specifies what you see at the ports and registers of ``mpt``.
+The arithmetic, the memory layout and the error word are defined in the
+design plan (*lammergeier-MPT design plan*, sections Arithmetic and Error
+word), and a test of the block compares against those definitions.
+
+Ports
+=====
+
+=====================  =====  ======  ======  =======================================================
+port                   dir    width   edge    function
+=====================  =====  ======  ======  =======================================================
+``clk``                in     1       south   core clock, 133 MHz
+``rst_n``              in     1       south   core reset, active low, asynchronous assertion
+``scan_en``            in     1       south   scan shift enable
+``test_mode``          in     1       south   test mode, bypasses the reset synchronizers
+``scan_in``            in     8       south   scan chain inputs
+``scan_out``           out    8       south   scan chain outputs
+``snap_in_tdata``      in     160     west    snapshot, element e in bits 20e+19:20e (I low, Q high)
+``snap_in_tuser``      in     7       west    bin number, 0 to 127
+``snap_in_tvalid``     in     1       west    snapshot valid, no backpressure
+``err_in_data``        in     48      west    error word from the western neighbour
+``err_in_valid``       in     1       west    error word valid
+``err_in_ready``       out    1       west    error word accepted, from a register
+``snap_out_tdata``     out    160     east    snapshot repeated to the eastern neighbour
+``snap_out_tuser``     out    7       east    bin number repeated
+``snap_out_tvalid``    out    1       east    snapshot valid repeated
+``err_out_data``       out    48      east    error word to the eastern neighbour
+``err_out_valid``      out    1       east    error word valid
+``err_out_ready``      in     1       east    error word accepted by the neighbour
+``pclk``               in     1       north   APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``            in     1       north   APB reset, active low, asynchronous assertion
+``apb_psel``           in     1       north   APB select
+``apb_penable``        in     1       north   APB enable
+``apb_pwrite``         in     1       north   APB write
+``apb_paddr``          in     12      north   APB byte address
+``apb_pwdata``         in     32      north   APB write data
+``apb_prdata``         out    32      north   APB read data
+``apb_pready``         out    1       north   APB ready
+``apb_pslverr``        out    1       north   APB error
+=====================  =====  ======  ======  =======================================================
+
+Snapshot bus
+------------
+
+A snapshot is a single AXI4-Stream beat. ``snap_in_tvalid`` may be high in
+any cycle and the block never stalls it. The snapshot appears on
+``snap_out`` exactly 2 cycles after it is sampled on ``snap_in``, in every
+configuration and whether or not the bin is owned. ``snap_out_tdata`` and
+``snap_out_tuser`` are only meaningful while ``snap_out_tvalid`` is high.
+
+A snapshot is *owned* when its bin number's low three bits equal
+``CTRL.BIN_SELECT``. An owned snapshot is *accepted* into the two-entry
+snapshot buffer when ``CTRL.ENABLE`` and ``STATUS.READY`` are both 1 and the
+buffer has room. An owned snapshot that finds the buffer full while
+``ENABLE`` and ``READY`` are 1 is dropped and counted in ``DROP_COUNT``.
+The block sustains one owned snapshot every 8 cycles with all lanes
+enabled, or with any five of six (six of seven) lanes, without a drop.
+
+Error chain
+-----------
+
+``err_in`` and ``err_out`` follow valid/ready rules: a word moves in a
+cycle where valid and ready are both high at the rising edge, and valid
+with its data stays stable until then. ``err_in_ready`` is driven by a
+register and never depends combinationally on ``err_out_ready``. A word
+accepted on ``err_in`` appears on ``err_out`` 2 cycles later when the
+output register is free and no local word contends. When words from
+``err_in`` and the local queue wait together, the chain takes them in turn.
+Words are never dropped. The evaluation unit waits while its 16-entry
+queue is full.
+
+APB
+---
+
+The APB port is APB3. Every access takes at least one wait state, since it
+is carried into the core over a handshake. ``apb_pslverr`` is valid with
+``apb_pready``. An access that is refused returns ``apb_pslverr`` = 1,
+changes nothing and reads 0.
+
+Address map
+===========
+
+=================  ================================================================
+byte address       content
+=================  ================================================================
+0x000 to 0x8FF     live covariance, read only, entry (b, p) at 4(36b + p)
+0x900 to 0xEFF     weights, weight w of bin b at 0x900 + 4(24b + w)
+0xF00 to 0xF23     registers
+0xF24 to 0xF3F     unused, refused
+0xF40 to 0xFCF     capture window, read only, entry p at 0xF40 + 4p
+0xFD0 to 0xFFF     unused, refused
+=================  ================================================================
+
+A live covariance read returns the entry as it is in its bank when the read
+is granted, which may be between two updates of the bin. A weight write goes
+to the staging copy, and a weight read returns the committed weight. Reads
+and writes of the memories are refused until ``STATUS.READY`` is 1, and
+writes to 0x000 to 0x8FF and 0xF40 to 0xFCF are refused.
+
+Covariance words read as the design plan's covariance word. Weight words
+hold the real part in bits 11:0 and the imaginary part in bits 23:12, and
+bits 31:24 read as zero and are ignored on writes.
+
+Registers
+=========
+
+========  =================  ======  ==================================================================
+address   name               access  fields
+========  =================  ======  ==================================================================
+0xF00     ``CTRL``           RW      0 ``ENABLE``, 6:4 ``BIN_SELECT``, 11:8 ``FORGET_SHIFT``,
+                                     14:12 ``PRODUCT_SHIFT``
+0xF04     ``LANE_ENABLE``    RW      L-1:0 one bit per lane, reset all ones
+0xF08     ``EVAL_CTRL``      RW      write 0 ``START``; read 0 ``BUSY``, 1 ``PENDING``
+0xF0C     ``EVAL_INTERVAL``  RW      15:0 accepted snapshots between automatic starts, 0 is off
+0xF10     ``CAPTURE``        RW      3:0 local bin; a write starts a capture of that bin
+0xF14     ``WEIGHT_COMMIT``  RW      a write commits the staged weights; read 23:0 written flags,
+                                     27:24 staged bin
+0xF18     ``STATUS``         RO      0 ``READY``, 1 ``EVAL_BUSY``, 2 ``EVAL_PENDING``,
+                                     3 ``CAPTURE_BUSY``, 4 ``COMMIT_BUSY``, 5 ``STAGED``, 6 ``IDLE``
+0xF1C     ``DROP_COUNT``     RW      15:0 dropped snapshots, saturating; a write clears it
+0xF20     ``BRIDGE_STATUS``  RO      0 ``CORE_IN_RESET``, answered by the bridge itself
+========  =================  ======  ==================================================================
+
+Unlisted bits read as zero and are ignored on writes. All registers reset to
+zero except ``LANE_ENABLE``.
+
+``CTRL``
+    ``ENABLE`` lets owned snapshots into the buffer. ``BIN_SELECT``,
+    ``FORGET_SHIFT`` and ``PRODUCT_SHIFT`` are sampled when a snapshot is
+    accepted and travel with it, so a write never splits a snapshot. A
+    ``BIN_SELECT`` write takes effect for the next snapshot sampled on
+    ``snap_in`` after the write completes.
+
+``LANE_ENABLE``
+    A write is refused when fewer than five bits are set among the L lanes,
+    when ``CTRL.ENABLE`` is 1, or when ``STATUS.IDLE`` is 0. Bits at and
+    above L read as zero and are ignored.
+
+``EVAL_CTRL``
+    Writing 1 to ``START`` starts an evaluation, or marks one pending if an
+    evaluation is running. Further starts while one is pending are merged
+    into it. The pending evaluation begins when the running one has written
+    its last word into the queue. Automatic starts from ``EVAL_INTERVAL``
+    follow the same rule.
+
+``EVAL_INTERVAL``
+    When not zero, an evaluation starts after every ``EVAL_INTERVAL``
+    accepted snapshots. The count restarts when the register is written.
+
+``CAPTURE``
+    A write copies the 36 entries of the named bin, all from one completed
+    update, into the capture window, and sets ``STATUS.CAPTURE_BUSY`` until
+    the copy is done. A ``CAPTURE`` write or a capture window read while
+    ``CAPTURE_BUSY`` is 1 is refused. Reading ``CAPTURE`` returns the bin of
+    the last capture.
+
+``WEIGHT_COMMIT``
+    A weight write sets the written flag of that weight and records its bin
+    as the staged bin. A write for another bin while any flag is set is
+    refused. A ``WEIGHT_COMMIT`` write copies the flagged weights, and only
+    those, into the staged bin, then clears the flags. The copy never
+    overlaps the evaluation's fetch of that bin's weights, so each evaluated
+    bin uses either all old or all new weights. ``STATUS.COMMIT_BUSY`` is 1
+    during the copy, and staging writes and ``WEIGHT_COMMIT`` writes are
+    refused while it is. A commit with no flag set does nothing.
+
+``STATUS``
+    ``READY`` rises when the clear after ``rst_n`` has finished. ``STAGED``
+    is 1 while any written flag is set. ``IDLE`` is 1 when the snapshot
+    buffer, scheduler and lanes are empty.
+
+``DROP_COUNT``
+    Counts owned snapshots dropped because the buffer was full, up to 65,535.
+
+Refused before ``READY``
+    Memory accesses, ``CAPTURE``, ``WEIGHT_COMMIT`` and ``START`` are
+    refused until ``STATUS.READY`` is 1. Register reads and the other
+    register writes are accepted.
+
+Shared resources
+================
+
+Where requests meet on one address or resource, the outcome is as follows.
+
+==========================================  ==================================================================
+case                                        outcome
+==========================================  ==================================================================
+port A read and port B write of one row     the read waits one cycle and returns the written value
+lanes, evaluation, capture, host on a       lanes first; the evaluation fetch (which serves captures) and
+bank's read port                            host reads take turns
+host and evaluation on the weight memory    the evaluation's 12 reads of a bin are never split; a host access
+                                            waits for them or goes before them
+``WEIGHT_COMMIT`` and an evaluation         the commit copy and the evaluation's fetch of that bin never
+                                            overlap; the bin is evaluated with all old or all new weights
+``CAPTURE`` and updates                     the copy holds the bin after one completed update
+``CAPTURE`` and a running evaluation        the capture runs between two bins of the evaluation
+start during an evaluation                  one start is kept pending; later ones merge into it
+full error queue                            the evaluation waits; no word is dropped
+snapshots before ``READY``                  passed through, neither accepted nor counted as drops
+``LANE_ENABLE`` write while busy            refused
+two evaluations reading one bin             not possible, evaluations run one at a time
+==========================================  ==================================================================
+
+Resets
+======
+
+Each domain can be reset alone.
+
+While ``rst_n`` is low, the core holds ``snap_out_tvalid``, ``err_out_valid``
+and ``err_in_ready`` low and accepts nothing. Its registers, counters,
+queues and buffers return to their reset values. The bridge sees the core's
+reset through a synchronizer and answers every access at once with
+``apb_pslverr``, except reads of ``BRIDGE_STATUS``, which return
+``CORE_IN_RESET`` = 1. An access that was already handed to the core when
+``rst_n`` fell is answered with ``apb_pslverr``.
+
+While ``presetn`` is low, the core keeps running with its configuration,
+and ``apb_pready`` is low. An access already handed to the core completes
+there, and the bridge raises no new request until the core has finished it.
+
+First accepted cycle
+--------------------
+
+Number the rising edges of a clock after a reset release from 1, edge 1
+being the first at which the reset pin is sampled high.
+
+=====================  ===============================================================================
+port                   first transfer accepted after release
+=====================  ===============================================================================
+``snap_in``            the snapshot sampled at ``clk`` edge 3 after ``rst_n`` is released; it leaves on
+                       ``snap_out`` at edge 5
+``err_in``             the word sampled at ``clk`` edge 4 after ``rst_n`` (``err_in_ready`` rises
+                       after edge 3)
+``err_out``            a word is offered no earlier than edge 4 after ``rst_n``
+APB                    the access whose access phase is sampled at ``pclk`` edge 3 after ``presetn``;
+                       ``apb_pready`` may stay low for a few cycles while the bridge synchronizes
+                       the core's state
+memory accesses        the first access after a ``STATUS`` read that returned ``READY`` = 1
+snapshot capture       the first owned snapshot sampled after ``READY`` rises
+=====================  ===============================================================================
+
+``READY`` rises about 210 cycles after ``rst_n`` is released, once the clear
+engine has written zeros to every used row of every bank (rows 0 to
+``17 * ceil(36/L) - 1``) and to rows 0 to 203 of the weight memory.

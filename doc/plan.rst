@@ -1,0 +1,394 @@
+===============================
+lammergeier-MPT design plan
+===============================
+
+lammergeier-MPT is the monopulse tracking engine of the ground-terminal
+receiver. Eight identical instances sit side by side on the chip, chained
+west to east by the snapshot bus and the error chain. Each instance keeps
+the Hermitian covariance of the eight feed elements for its own sixteen
+frequency bins, and on request turns each bin's covariance and beam weights
+into an azimuth and an elevation error word. The block is one flat hard
+macro, ``mpt``, on IHP SG13G2, clocked at 133 MHz.
+
+This document is the specification of the block: its data flow, arithmetic,
+units, clocking, floorplan and budgets. Ports, registers and the rules for
+requests that meet on one resource are in the interface specification
+(*lammergeier-MPT interface*), and chip-level use is in the integration
+notes.
+
+Data flow
+=========
+
+A snapshot enters the west port register and is copied to the east port
+register in the next cycle, so the pass-through latency is exactly 2 cycles
+in every instance, whatever the configuration and whether or not the bin is
+owned. The ingest stage taps the west port register. When ``CTRL.ENABLE``
+is 1, ``STATUS.READY`` is 1 and the low three bits of ``snap_in_tuser``
+equal ``CTRL.BIN_SELECT``, it copies the 160 data bits, the local bin index
+(``snap_in_tuser[6:3]``), ``FORGET_SHIFT`` and ``PRODUCT_SHIFT`` into a
+two-entry snapshot buffer. A snapshot that finds both entries full is
+dropped and counted in ``DROP_COUNT``.
+
+The pair scheduler takes one buffered snapshot at a time and issues its 36
+element pairs to the lanes. Each lane is a complex multiply-accumulate
+pipeline that reads the old covariance entry from its bank, forms the
+forgetting update and writes the result back. The crossbar joins every lane
+to every bank. The evaluation unit reads each bin's covariance and weights,
+forms the sum-beam power and the two difference terms, normalizes them and
+writes one 48-bit error word a bin into the error chain.
+
+Every register, counter and memory lives in the ``clk`` domain. The APB
+bridge in the ``pclk`` domain passes each access to the core over a
+four-phase handshake.
+
+Covariance layout
+=================
+
+Pair numbering
+--------------
+
+Element pairs (i, j) with i not greater than j are numbered row by row of
+the upper triangle::
+
+    p(i, j) = 8i - i(i - 1)/2 + (j - i)
+
+so (0,0) is 0, (0,7) is 7, (1,1) is 8, (2,2) is 15 and (7,7) is 35. Entry
+(b, p) is the covariance of pair p in local bin b.
+
+Banks
+-----
+
+With L lanes there are L covariance banks (``RM_IHPSG13_2P_256x32_c2_bm_bist``).
+Entry (b, p) lives in bank ``p mod L`` at row ``b * ceil(36/L) + p div L``.
+At L = 6 each bin takes 6 rows of every bank and bins use rows 0 to 95.
+The capture copy uses the next ``ceil(36/L)`` rows (96 to 101 at L = 6),
+entry p of the captured bin at row ``16 * ceil(36/L) + p div L`` of bank
+``p mod L``.
+
+A covariance word holds the real part in bits 15:0 and the imaginary part
+in bits 31:16, both Q1.15 two's complement.
+
+Weights
+-------
+
+Each bin has 24 complex weights, numbered w = 0 to 23: the sum beam in 0 to
+7, the azimuth difference beam in 8 to 15 and the elevation difference beam
+in 16 to 23, one per element. A weight is 24 bits, the real part in bits
+11:0 and the imaginary part in bits 23:12, both Q1.11. The weight memory
+(``RM_IHPSG13_1P_256x64_c2_bm_bist``) holds weights 2k and 2k+1 of bin b
+in row ``12b + k``, weight 2k in bits 23:0 and weight 2k+1 in bits 47:24.
+Bits 63:48 are unused and written as zero. Rows 192 to 203 are the staging
+copy, laid out as one bin.
+
+Arithmetic
+==========
+
+All shifts of signed values below are arithmetic, and ``>>>`` rounds toward
+minus infinity. ``sat(x, n)`` clamps x to the range of an n-bit two's
+complement number.
+
+Covariance update
+-----------------
+
+Element e of a snapshot is ``x_e = I_e + jQ_e`` with I and Q signed 10-bit
+integers. For pair (i, j) the lane forms the exact products::
+
+    pr = I_i I_j + Q_i Q_j
+    pi = Q_i I_j - I_i Q_j
+
+which is ``x_i conj(x_j)`` in units of 2^-18. With ``PRODUCT_SHIFT`` = s_p
+(0 to 7) the product in Q1.15 is::
+
+    qr = sat((pr << s_p) >>> 3, 16)
+    qi = sat((pi << s_p) >>> 3, 16)
+
+With ``FORGET_SHIFT`` = s_f (0 to 15), each part of the old entry R moves
+as::
+
+    d     = q - R                        (17 bits)
+    R_new = sat(R + rne(d, s_f), 16)
+
+where ``rne(d, s)`` is d divided by 2^s and rounded half to even::
+
+    t = d >>> s,  r = d - (t << s),  h = 2^(s-1)
+    rne(d, 0) = d
+    rne(d, s) = t + 1        if r > h
+              = t + (t & 1)  if r = h
+              = t            otherwise
+
+Both shifts are the values sampled when the snapshot was captured into the
+buffer. Diagonal entries (i = j) always have an imaginary part of zero.
+
+Forgetting dead band
+--------------------
+
+Because the update is rounded, R stops moving while ``|q - R|`` is at most
+``2^(s_f - 1)`` LSB, so a constant input settles within that band of q, not
+on q. The table gives the band and the settling figures for a constant
+element value of I = Q = a on every element, where every entry's real part
+has q = ``sat((2a^2 << s_p) >>> 3, 16)``.
+
+============  ==============  ===========================================
+FORGET_SHIFT  dead band (LSB)  smallest q that moves R from zero (LSB)
+============  ==============  ===========================================
+8             128             129
+10            512             513
+12            2,048           2,049
+15            16,384          16,385
+============  ==============  ===========================================
+
+For example, with a = 64, s_p = 0 and s_f = 10, q is 1,024, so R rises from
+zero by one LSB an update and stops at 512, where q - R equals the band. With a = 16
+and s_p = 0, q is 64 and R never leaves zero at s_f = 8 or above, which is
+why ``PRODUCT_SHIFT`` exists: s_p = 5 raises q to 2,048.
+
+Beam terms
+----------
+
+For a bin with covariance R (R_ij for i not greater than j from the banks,
+``R_ji = conj(R_ij)``) and weights w_sum, w_az and w_el, the evaluation unit
+forms, exactly in integers::
+
+    Y_i  = sum over j of R_ij * ws_j        (complex, units 2^-26)
+    y_i  = Y_i >>> 14                       (each part, 18 bits)
+    P    = sum over i of Re(conj(ws_i) * y_i)
+    A    = sum over i of Re(conj(wa_i) * y_i)
+    E    = sum over i of Re(conj(we_i) * y_i)
+
+P, A and E are 36-bit signed integers in units of 2^-23.
+
+Normalization
+-------------
+
+Normalization follows "Fast Division with a Small Lookup Table" (Hung,
+Fahmy, Mencer and Flynn), section 2, with a table of m = 7 index bits. When
+P is zero or negative, the status bit *power not positive* is set and both
+errors and the power field are zero. Otherwise:
+
+1. k is the index of the most significant one of P (0 to 34), and
+   ``Y = (P << (34 - k)) >> 19``, a 16-bit value with bit 15 set
+   (the mantissa in Q1.15).
+2. The table index is ``Y[14:8]``. The table holds
+   ``T[n] = floor(2^30 / (128 + n)^2 + 1/2)`` for n = 0 to 127, which is
+   1/Yh^2 in units of 2^-16 (T[0] = 65,536, T[127] = 16,513).
+3. ``D = (Y[15:8] << 8) - Y[7:0]`` is Yh - Yl in Q1.15, and the reciprocal
+   is ``Rc = (D * T[Y[14:8]]) >> 15``, about 2^16 / Y.
+4. Each difference term is scaled by the same shift,
+   ``An = sat((A << (34 - k)) >>> 19, 17)``, and likewise En.
+5. The errors are ``az = sat((An * Rc) >>> 5, 12)`` and
+   ``el = sat((En * Rc) >>> 5, 12)``, that is A/P and E/P in Q1.11.
+
+The status bit *error saturated* is set when either saturation in step 4 or
+step 5 clamps. The power field is ``min(k, 31)`` in its exponent and
+``Y[14:5]`` in its mantissa, or 31 and all ones when k exceeds 31.
+
+Error word
+==========
+
+============  =====================================================
+bits          content
+============  =====================================================
+47:41         global bin number, ``8b + BIN_SELECT``
+40            power not positive
+39            error saturated
+38:27         azimuth error, signed Q1.11
+26:15         elevation error, signed Q1.11
+14:10         power exponent
+9:0           power mantissa
+============  =====================================================
+
+``BIN_SELECT`` in the global bin number is the value sampled when the
+evaluation started.
+
+Units
+=====
+
+=====================  ===========================================================
+module                 function
+=====================  ===========================================================
+``mpt``                top level, port buffers and unit wiring
+``mpt_ingest``         west and east snapshot port registers, ownership test,
+                       two-entry snapshot buffer, drop counter
+``mpt_scheduler``      pair schedule, lane masking and rotation, update tags
+``mpt_lane``           one complex multiply-accumulate pipeline
+``mpt_crossbar``       band registers: bank write and read-row multiplexers,
+                       read arbiter, lane read multiplexers
+``mpt_cov_bank``       covariance bank wrapper with its read capture register
+``mpt_eval``           evaluation sequencing, start logic, capture job
+``mpt_eval_fetch``     covariance fetch buffer with write-back snooping
+``mpt_cmac``           complex multiply-accumulate unit of the evaluation
+``mpt_normalizer``     leading-one detection, reciprocal and error scaling
+``mpt_recip_table``    table of 1/Yh^2
+``mpt_error_chain``    west skid buffer, 16-entry local queue, merge, east register
+``mpt_apb_bridge``     APB slave in the ``pclk`` domain, handshake requester
+``mpt_regs``           handshake receiver, registers, address decode, host accesses
+``mpt_weight_store``   weight memory arbitration, staging flags, commit engine
+``mpt_weight_mem``     weight memory wrapper with its read capture register
+``mpt_clear``          clear engine after ``rst_n``
+``mpt_sync``           two-flop synchronizer
+``mpt_reset_sync``     reset synchronizer with the ``test_mode`` bypass
+``mpt_clock_gate``     clock gate wrapper (``sg13g2_slgcp_1``)
+=====================  ===========================================================
+
+The lane count is the top-level parameter ``LANES`` (6 or 7).
+
+Pair schedule
+-------------
+
+The scheduler holds one snapshot and issues its pairs over C cycles, c = 0
+to C - 1. With the enabled lanes numbered k = 0 to n - 1 in order of their
+physical index, enabled lane k serves bank ``(k + c) mod L`` in cycle c and
+takes that bank's next unissued pair of the snapshot, in increasing p. A
+snapshot is done when all 36 pairs are issued, which takes 6 cycles at
+L = 6 with six lanes and 8 cycles with five. The scheduler starts a new
+snapshot no earlier than 8 cycles after the previous one started, so the
+schedule for a mask is fixed and a pair is always issued in the same cycle
+of its snapshot.
+
+Update timing
+-------------
+
+Each issue travels through fixed stages. With the issue in cycle s:
+
+=========  ============================================================
+cycle      action
+=========  ============================================================
+s          scheduler issue register holds pair, bank, row and elements
+s+1        band read register drives the bank's port A (the read)
+s+2        macro read data, loaded into the bank's capture register
+s+3        capture register output reaches the lane's read multiplexer
+s+4 .. 6   lane arithmetic
+s+7        band write register drives the bank's port B (the write)
+=========  ============================================================
+
+The read and the write of an entry are 6 cycles apart, and the next read of
+the same entry comes at least 8 cycles after the first, so no forwarding is
+needed. A bin counts as being updated from the first read of a snapshot
+until its last write. Its write-back window runs from the snapshot's first
+write to its last. The scheduler marks the cycles of the first and last
+write on the band write registers with the bin number.
+
+Bank port sharing
+-----------------
+
+Port A (reads) of a bank serves the lanes, the evaluation fetch (which also
+serves a capture) and host reads. Lanes always win. The evaluation and the
+host alternate when both wait. Port B (writes) serves the lanes, the capture
+copy and the clear engine, lanes first. The arbiter never grants a port A
+read of the row that port B writes in the same cycle, because the macro has
+no conflict handling; such a read waits one cycle. A read granted in cycle
+t returns data in cycle t+3.
+
+Evaluation
+----------
+
+An evaluation processes the 16 local bins in order. For each bin the fetch
+buffer collects all 36 covariance words. An entry is filled by a port A
+read, or by any write of that entry that passes on the band write register
+while the bin is being fetched. A read returns into an entry only if no
+write of it passed in between. The buffer is complete when every entry is
+filled and no write-back window of the bin is open. It then holds the
+covariance after one complete update, all 36 entries from the same
+snapshot. A bin updated every 8 cycles therefore completes from the
+write-backs alone.
+
+The bin's 12 weight rows are fetched as one uninterrupted sequence from the
+weight memory. Two complex multiply-accumulate units form y in 32 cycles and
+P, A and E in 12 more. The buffer is free for the next bin once y is formed,
+so fetching overlaps the end of the previous bin. The normalizer then forms
+the error word, and the unit waits while the error queue is full, never
+dropping a word.
+
+A capture uses the same fetch, writes the 36 words into the capture rows
+through the banks' port B, and then clears ``STATUS.CAPTURE_BUSY``. A
+capture waits for the current bin of a running evaluation and is done
+before the next bin's fetch starts.
+
+Error chain
+-----------
+
+``err_in`` enters a two-entry skid buffer at the west edge. ``err_in_ready``
+comes from a register and is high while the skid buffer has a free entry.
+The chain merges the skid buffer with the 16-entry local queue, round robin
+when both have a word, into the east output register that drives
+``err_out``. A word from ``err_in`` reaches ``err_out`` 2 cycles after it
+was accepted when nothing contends.
+
+APB bridge and handshake
+------------------------
+
+The bridge raises a request level with the address, write data and
+direction held stable, and the core answers with an acknowledge level, the
+read data and the error bit held stable while it is high. The request falls
+when the acknowledge is seen, and the acknowledge falls when the request's
+fall is seen. The core also drives two levels that the bridge synchronizes:
+*core up* (out of reset) and *core idle* (no access in progress and the
+acknowledge low). The bridge raises a new request only while core idle is
+high and the acknowledge is low. After ``presetn`` is released, the
+synchronized levels start at zero, so a leftover access in the core keeps
+the bridge waiting until that access has finished. This replaces a sequence
+tag, which could hang the port or answer the wrong access.
+
+Clocks, resets and modes
+========================
+
+``clk`` (133 MHz, 7.518 ns) and ``pclk`` (50 MHz, 20 ns) are asynchronous.
+Every crossing goes through a two-flop synchronizer (``mpt_sync``), and the
+handshake carries the held payload. Each domain has its own reset,
+asserted asynchronously and released through ``mpt_reset_sync``. In
+``test_mode`` the reset synchronizers are bypassed by the reset pins.
+
+In mode ``shift`` both clocks run at 25 MHz, and ``scan_en`` and
+``test_mode`` are 1. Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` on
+``scan_en``. The memories' enables are held low while ``scan_en`` is high,
+so shifting never writes a memory. There are eight scan chains, seven on
+``clk`` and one on ``pclk``, ordered by placement, and no chain ends on the
+first stage of a synchronizer.
+
+Floorplan
+=========
+
+The core is a rectangle 1.3 times as tall as it is wide, sized for 52%
+starting utilization. The two macro stacks are centred with columns of
+about 300 um on each side. The north stack holds banks 0 to 2 with their
+pins down, the south stack banks 3 to 5 and the weight memory mirrored
+with their pins up. Each macro's pins face either the central band or a
+channel of about 55 um that holds that macro's crossbar registers. The band,
+about 550 um tall and free of macros, holds the port registers, ingest,
+scheduler, lanes, crossbar multiplexers, evaluation unit and error chain.
+
+The 218 bus pins of each side are on Metal3 within the band's height, at
+the same offsets on the west and east edges. The APB pins are on the north
+edge over the west column, and the clock, reset and scan pins on the south
+edge under it. Macros block Metal1 to Metal4, so no signal crosses a macro
+below Metal5.
+
+The grid uses Metal1 follow-pin rails, horizontal Metal5 straps that also
+cross the macros' vertical Metal4 supply pins, and vertical TopMetal1 straps
+that carry the block's supply pins. TopMetal2 is left to the chip. Signals
+use Metal1 to Metal5.
+
+Budgets
+=======
+
+=================================================  =============================================
+path                                               budget at the slow corner
+=================================================  =============================================
+macro read data to its capture register            5.3 ns access, about 1.4 ns left after
+                                                   uncertainty and derate
+west input pin to port register                    7.518 - 3.0 - 0.225 = 4.29 ns
+west port register to east port register           one cycle for about 1.45 mm of buffered wire
+lane and bank registers across the crossbar        one cycle each way
+clock insertion                                    at most 2.7 ns, skew at most 0.6 ns,
+                                                   macro clock pins included
+=================================================  =============================================
+
+Evaluation time
+---------------
+
+At full snapshot load each bank's port A is busy in 6 of every 8 cycles,
+so fetching the 6 words of a bin from each bank takes at least 24 cycles.
+Forming y takes 32 cycles and P, A and E 12 more, followed by about 6 cycles
+of normalization. With the next fetch overlapping the last 12 cycles and
+normalization, a bin takes about 60 cycles and 16 bins about 1,000 cycles,
+against the required limit of 1,600.
