@@ -192,7 +192,9 @@ module mpt_regs
       if (!core_up) begin
         up_count <= up_count + 3'd1;
       end
-      core_up <= &up_count;
+      if (&up_count) begin
+        core_up <= 1'b1;
+      end
     end
   end
 
