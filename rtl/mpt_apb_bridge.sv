@@ -130,9 +130,6 @@ module mpt_apb_bridge (
         RESPOND: begin
           state <= IDLE;
         end
-        default: begin
-          state <= IDLE;
-        end
       endcase
       host_request <= raise_request || (host_request && !abort_request && !finish_request);
       apb_pready <= respond;

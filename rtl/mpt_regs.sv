@@ -73,12 +73,6 @@ module mpt_regs
     ACKNOWLEDGE
   } state_t;
 
-  typedef enum logic [1:0] {
-    COVARIANCE_REGION,
-    WEIGHT_REGION,
-    CAPTURE_REGION
-  } region_t;
-
   // word addresses
   localparam logic [9:0] WEIGHT_WORD = 10'd576;
   localparam logic [9:0] REGISTER_WORD = 10'd960;
@@ -123,7 +117,6 @@ module mpt_regs
   logic        refuse;
   logic        register_write;
 
-  region_t     region;
   logic [9:0]  remainder;
   logic [3:0]  quotient;
   logic [1:0]  divide_step;
@@ -298,7 +291,7 @@ module mpt_regs
         end
       end
       LOCATE: begin
-        if (region == WEIGHT_REGION) begin
+        if (in_weights) begin
           state_next = WEIGHT_ACCESS;
         end else begin
           state_next = BANK_READ;
@@ -335,7 +328,7 @@ module mpt_regs
   end
 
   // Split the word address into bin and entry
-  assign shifted_divisor = (region == COVARIANCE_REGION ? 10'(PAIRS) : 10'(WEIGHTS)) << divide_step;
+  assign shifted_divisor = (in_weights ? 10'(WEIGHTS) : 10'(PAIRS)) << divide_step;
   assign difference = {1'b0, remainder} - {1'b0, shifted_divisor};
 
   mpt_clock_gate u_divider_gate (
@@ -348,15 +341,11 @@ module mpt_regs
   always_ff @(posedge divider_clk) begin
     if (state == DECODE) begin
       divide_step <= 2'd3;
-      quotient <= '0;
       if (in_weights) begin
-        region <= WEIGHT_REGION;
         remainder <= word - WEIGHT_WORD;
       end else if (in_capture) begin
-        region <= CAPTURE_REGION;
         remainder <= word - CAPTURE_WORD;
       end else begin
-        region <= COVARIANCE_REGION;
         remainder <= word;
       end
     end else begin
@@ -371,7 +360,7 @@ module mpt_regs
   // Locate the entry in its bank
   assign pair = remainder[5:0];
   assign pair_slot = pair_row(pair);
-  assign entry_row = region == CAPTURE_REGION ? CAPTURE_ROW + 8'(pair_slot) : 8'(quotient) * 8'(ROWS_PER_BIN) + 8'(pair_slot);
+  assign entry_row = in_capture ? CAPTURE_ROW + 8'(pair_slot) : 8'(quotient) * 8'(ROWS_PER_BIN) + 8'(pair_slot);
 
   mpt_clock_gate u_location_gate (
     .clk       (clk),
@@ -397,12 +386,12 @@ module mpt_regs
       weight_host_valid <= 1'b0;
     end else begin
       if (state == LOCATE) begin
-        host_read_valid <= region != WEIGHT_REGION;
+        host_read_valid <= !in_weights;
       end else if (host_read_ready) begin
         host_read_valid <= 1'b0;
       end
       if (state == LOCATE) begin
-        weight_host_valid <= region == WEIGHT_REGION;
+        weight_host_valid <= in_weights;
       end else if (weight_host_done || weight_host_refused) begin
         weight_host_valid <= 1'b0;
       end
