@@ -128,7 +128,10 @@ module mpt_tb;
   bit     foreign_snapshots = 1'b1;
   int     owned_bins [$];
   int     owned_index = 0;
-  int     snapshot_level = -1;
+  snapshot_t owned_data [LOCAL_BINS];
+  int     owned_mode = 0;
+  bit     model_owned = 1'b1;
+  int     owned_budget = -1;
   longint last_owned_cycle = 0;
   longint min_owned_interval = NEVER;
   longint owned_sent = 0;
@@ -168,6 +171,8 @@ module mpt_tb;
   int     evals_done = 0;
   int     starts_merged = 0;
   int     local_words = 0;
+  int     saturated_words = 0;
+  int     powerless_words = 0;
   longint last_local_cycle = 0;
   longint eval_word_cycle [LOCAL_BINS];
 
@@ -175,6 +180,8 @@ module mpt_tb;
   longint apb_start = 0;
   longint apb_end = 0;
   int     apb_accesses = 0;
+  logic [31:0] live_data = '0;
+  bit     apb_aborted = 1'b0;
 
   // Stop the run
   function automatic void fail(input string reason);
@@ -319,6 +326,8 @@ module mpt_tb;
     end
     eval_word_cycle[bin] = now;
     local_words++;
+    saturated_words += word[39];
+    powerless_words += word[40];
     last_local_cycle = now;
     eval_next_bin++;
     if (eval_next_bin == LOCAL_BINS) begin
@@ -363,6 +372,9 @@ module mpt_tb;
 
   always @(posedge pclk) begin
     pcycle++;
+    if (checking && presetn !== 1'b1 && apb_pready !== 1'b0) begin
+      fail($sformatf("apb_pready not low in presetn at pclk edge %0d", pcycle));
+    end
   end
 
   always @(posedge clk) begin
@@ -470,32 +482,53 @@ module mpt_tb;
     end
   endtask
 
+  // Random snapshot biased to the ends of the range
+  function automatic snapshot_t extreme_snapshot();
+    int parts_i [ELEMENTS];
+    int parts_q [ELEMENTS];
+    int choices [5] = '{-512, 511, -511, 0, 1};
+    for (int e = 0; e < ELEMENTS; e++) begin
+      parts_i[e] = ($urandom_range(0, 2) == 0) ? $urandom_range(0, 1023) - 512 : choices[$urandom_range(0, 4)];
+      parts_q[e] = ($urandom_range(0, 2) == 0) ? $urandom_range(0, 1023) - 512 : choices[$urandom_range(0, 4)];
+    end
+    return make_snapshot(parts_i, parts_q);
+  endfunction
+
   function automatic snapshot_t random_snapshot();
     return {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
   endfunction
 
   always @(negedge clk) begin
-    bit allowed;
+    bit direct_allowed;
+    bit traffic_allowed;
     snap_in_tvalid = 1'b0;
-    allowed = (rst_n === 1'b0) || (cycle + 1 >= core_release + 2);
+    direct_allowed = (rst_n === 1'b1) && (cycle + 1 >= core_release + 2);
+    traffic_allowed = (rst_n === 1'b0) || direct_allowed;
 
     // send direct snapshots first
-    if (allowed && direct_data.size() > 0) begin
+    if (direct_allowed && direct_data.size() > 0) begin
       send_snapshot(direct_user.pop_front(), direct_data.pop_front(), direct_model.pop_front());
     end
-    else if (allowed && traffic_on) begin
-      if (traffic_count == 0 && !owned_hold && owned_bins.size() > 0) begin
+    else if (traffic_allowed && traffic_on) begin
+      if (traffic_count == 0 && !owned_hold && owned_bins.size() > 0 && owned_budget != 0) begin
         int bin;
         snapshot_t data;
         bin = owned_bins[owned_index];
         owned_index = (owned_index + 1) % owned_bins.size();
-        data = (snapshot_level < 0) ? random_snapshot() : constant_snapshot(snapshot_level);
+        if (owned_budget > 0) begin
+          owned_budget--;
+        end
+        case (owned_mode)
+          1: data = owned_data[bin];
+          2: data = extreme_snapshot();
+          default: data = random_snapshot();
+        endcase
         if (owned_sent > 0 && cycle + 1 - last_owned_cycle < min_owned_interval) begin
           min_owned_interval = cycle + 1 - last_owned_cycle;
         end
         last_owned_cycle = cycle + 1;
         owned_sent++;
-        send_snapshot(7'(8 * bin + tb_bin_select), data, 1'b1);
+        send_snapshot(7'(8 * bin + tb_bin_select), data, model_owned);
         -> owned_sent_event;
       end
       else if (traffic_count == traffic_period / 2 && foreign_snapshots) begin
@@ -553,15 +586,19 @@ module mpt_tb;
     @(negedge pclk);
     apb_penable = 1'b1;
     waits = 0;
+    apb_aborted = 1'b0;
     do begin
       @(posedge pclk);
       waits++;
+      if (presetn !== 1'b1) begin
+        apb_aborted = 1'b1;
+      end
       if (waits > 400) begin
         fail($sformatf("APB access to 0x%03h got no pready", address));
       end
-    end while (apb_pready !== 1'b1);
+    end while (apb_pready !== 1'b1 && !apb_aborted);
     read_data = apb_prdata;
-    error = apb_pslverr;
+    error = apb_pslverr || apb_aborted;
     apb_end = cycle;
     apb_accesses++;
 
@@ -621,6 +658,20 @@ module mpt_tb;
     end while (status[position]);
   endtask
 
+  // Wait for a STATUS bit to set
+  task automatic wait_status_set(input int position, input string what);
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    do begin
+      read_status(status);
+      tries++;
+      if (tries > 400) begin
+        fail($sformatf("%s stays clear", what));
+      end
+    end while (!status[position]);
+  endtask
+
   // ------------------------------------------------------------------
   // Register helpers
   // ------------------------------------------------------------------
@@ -659,6 +710,7 @@ module mpt_tb;
     bit found;
     low = cycle;
     apb_read(cov_address(bin, pair), data);
+    live_data = data;
     first = updates_before(bin, low - SETTLE);
     last = updates_before(bin, apb_end + 1);
     found = 1'b0;
@@ -767,6 +819,7 @@ module mpt_tb;
   task automatic assert_core_reset();
     @(negedge clk);
     rst_n = 1'b0;
+    core_release = NEVER;
     reset_model();
     expect_data.delete();
     expect_user.delete();
@@ -1067,6 +1120,805 @@ module mpt_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Shared steps of the directed runs
+  // ------------------------------------------------------------------
+
+  // Integer square root
+  function automatic int square_root(input int value);
+    int root;
+    root = 0;
+    while ((root + 1) * (root + 1) <= value) begin
+      root++;
+    end
+    return root;
+  endfunction
+
+  // Constant snapshot whose every entry has q = target at PRODUCT_SHIFT 0
+  function automatic snapshot_t level_snapshot(input int target);
+    int parts_i [ELEMENTS];
+    int parts_q [ELEMENTS];
+    for (int i_value = 0; i_value <= 511; i_value++) begin
+      int rest;
+      int q_value;
+      rest = 8 * target - i_value * i_value;
+      if (rest < -7) begin
+        break;
+      end
+      q_value = square_root(rest < 0 ? 0 : rest + 7);
+      if (q_value <= 511 && i_value * i_value + q_value * q_value >= 8 * target) begin
+        for (int e = 0; e < ELEMENTS; e++) begin
+          parts_i[e] = i_value;
+          parts_q[e] = q_value;
+        end
+        return make_snapshot(parts_i, parts_q);
+      end
+    end
+    fail($sformatf("no element value gives q = %0d", target));
+    return '0;
+  endfunction
+
+  // Queue one snapshot to go out as soon as allowed
+  task automatic queue_snapshot(input int bin, input snapshot_t data, input bit model);
+    direct_user.push_back(7'(8 * bin + tb_bin_select));
+    direct_data.push_back(data);
+    direct_model.push_back(model);
+  endtask
+
+  // Owned traffic over a list of bins
+  task automatic set_owned_bins(input int first, input int last);
+    owned_bins.delete();
+    owned_index = 0;
+    for (int bin = first; bin <= last; bin++) begin
+      owned_bins.push_back(bin);
+    end
+  endtask
+
+  // Send a fixed number of owned snapshots and let them settle
+  task automatic send_owned(input int count);
+    owned_budget = count;
+    traffic_on = 1'b1;
+    while (owned_budget != 0) begin
+      @(negedge clk);
+    end
+    wait_cycles(SETTLE);
+  endtask
+
+  // Check every entry of a bin while it is not updated
+  task automatic check_bin(input int bin);
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      check_live_read(bin, pair);
+    end
+  endtask
+
+  // Wait for an owned snapshot and then some cycles
+  task automatic after_owned(input int offset);
+    @(owned_sent_event);
+    repeat (offset) @(negedge clk);
+  endtask
+
+  // Read a register and compare
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data != expected) begin
+      fail($sformatf("%s reads %08h, expected %08h", name, data, expected));
+    end
+  endtask
+
+  // Capture a bin and check all 36 words come from one update
+  task automatic capture_and_check(input int bin);
+    longint low;
+    int first;
+    int last;
+    logic [31:0] words [PAIRS];
+    int matched;
+    low = cycle;
+    apb_write(ADDR_CAPTURE, 32'(bin));
+    wait_status_clear(STATUS_CAPTURE_BUSY, "CAPTURE_BUSY");
+    last = updates_before(bin, apb_end + 1);
+    first = updates_before(bin, low - SETTLE);
+    expect_register(ADDR_CAPTURE, 32'(bin), "CAPTURE");
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      apb_read(12'(ADDR_CAPTURE_WINDOW + 4 * pair), words[pair]);
+    end
+    matched = -1;
+    for (int count = last; count >= first && matched < 0; count--) begin
+      bit same;
+      same = 1'b1;
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        if (entry_word(cov_hist[bin][count % HISTORY], pair) != words[pair]) begin
+          same = 1'b0;
+        end
+      end
+      if (same) begin
+        matched = count;
+      end
+    end
+    if (matched < 0) begin
+      fail($sformatf("capture of bin %0d matches no single update between %0d and %0d", bin, first, last));
+    end
+    $display("[%0d] capture of bin %0d holds update %0d (window %0d to %0d)", cycle, bin, matched, first, last);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets alone in mid-traffic
+  // ------------------------------------------------------------------
+
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [31:0] status;
+    bit error;
+    int refusals;
+
+    watchdog_ns = 150000.0;
+    bring_up();
+    set_owned_bins(0, 15);
+    traffic_on = 1'b1;
+    write_ctrl(1'b1, 2, 3, 2);
+    foreign_every = 30;
+    load_weights(4, 1500);
+    start_eval();
+    wait_evals(3000);
+    $display("[%0d] running before the resets", cycle);
+
+    // assert rst_n while a live read is in the core
+    fork
+      begin
+        apb_access(1'b0, cov_address(5, 9), 32'h0, data, error);
+        if (!error) begin
+          fail("read in the core when rst_n fell was not answered with pslverr");
+        end
+      end
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        wait_cycles(3);
+        assert_core_reset();
+        $display("[%0d] rst_n asserted during a live read", cycle);
+      end
+    join
+
+    // answer from the bridge while the core is in reset
+    wait_pclk(4);
+    apb_refused(1'b1, ADDR_CTRL, 32'h1, "CTRL write in rst_n");
+    apb_refused(1'b0, ADDR_STATUS, 32'h0, "STATUS read in rst_n");
+    apb_refused(1'b0, cov_address(1, 1), 32'h0, "covariance read in rst_n");
+    expect_register(ADDR_BRIDGE_STATUS, 32'h1, "BRIDGE_STATUS in rst_n");
+    wait_cycles(20);
+
+    // release with a snapshot at edge 3 and a western word waiting
+    traffic_on = 1'b0;
+    foreign_every = 0;
+    send_words.push_back(foreign_word());
+    expect_release_word = 1'b1;
+    queue_snapshot(9, random_snapshot(), 1'b0);
+    wait_cycles(2);
+    release_core_reset();
+    traffic_on = 1'b1;
+    wait_cycles(6);
+    if (expect_release_word || direct_data.size() != 0) begin
+      fail("first transfers after rst_n not made");
+    end
+    $display("[%0d] snapshot at edge 3 and western word at edge 4 after rst_n taken", cycle);
+
+    // refuse memory, START, CAPTURE and WEIGHT_COMMIT during the clear
+    do begin
+      apb_read(ADDR_BRIDGE_STATUS, data);
+    end while (data[0]);
+    refusals = 0;
+    apb_refused(1'b1, ADDR_EVAL_CTRL, 32'h1, "START before READY");
+    if (apb_end > core_release + 200) begin
+      fail("clear window too short for the refusal checks");
+    end
+    apb_refused(1'b1, ADDR_CAPTURE, 32'h2, "CAPTURE before READY");
+    apb_refused(1'b1, ADDR_WEIGHT_COMMIT, 32'h0, "WEIGHT_COMMIT before READY");
+    apb_refused(1'b1, weight_address(1, 1), 32'h123, "weight write before READY");
+    if (apb_end > core_release + 200) begin
+      fail("clear window too short for the refusal checks");
+    end
+
+    // accept register accesses before READY
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after rst_n");
+    expect_register(ADDR_LANE_ENABLE, ALL_LANES, "LANE_ENABLE after rst_n");
+    apb_write(ADDR_EVAL_INTERVAL, 32'h0);
+    expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after rst_n");
+    expect_register(ADDR_WEIGHT_COMMIT, 32'h0, "WEIGHT_COMMIT after rst_n");
+    wait_ready();
+
+    // run again after the release
+    write_ctrl(1'b1, 2, 3, 2);
+    foreign_every = 30;
+    load_weights(7, 1800);
+    check_live_read(7, 3);
+    start_eval();
+    wait_evals(3000);
+    $display("[%0d] evaluation after rst_n matched", cycle);
+
+    // assert presetn while a live read is pending in the core
+    fork
+      begin
+        apb_access(1'b0, cov_address(11, 30), 32'h0, data, error);
+      end
+      begin
+        wait (apb_psel === 1'b1 && apb_penable === 1'b1);
+        wait_pclk(3);
+        presetn = 1'b0;
+        apb_release = NEVER;
+        $display("[%0d] presetn asserted during a live read", cycle);
+      end
+    join
+    if (!apb_aborted) begin
+      fail("live read finished before presetn fell");
+    end
+    wait_pclk(3);
+
+    // write in the first accepted pclk cycle, then read STATUS
+    presetn = 1'b1;
+    apb_release = pcycle + 1;
+    apb_write(ADDR_EVAL_CTRL, 32'h1);
+    register_start(apb_start);
+    read_status(status);
+    if (!status[STATUS_READY] || !status[STATUS_EVAL_BUSY] || status[STATUS_EVAL_PENDING]) begin
+      fail($sformatf("STATUS reads %08h after the START that followed presetn", status));
+    end
+    wait_evals(3000);
+    wait_cycles(200);
+    if (local_words % LOCAL_BINS != 0 || eval_low.size() != 0) begin
+      fail("evaluation after presetn ran more than once");
+    end
+    $display("[%0d] START after presetn ran once", cycle);
+    check_live_read(11, 30);
+    finish_run(0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Lane masks
+  // ------------------------------------------------------------------
+
+  task automatic run_lanes();
+    logic [31:0] status;
+    logic [31:0] drops;
+    bit error;
+    logic [31:0] unused;
+    int refused_first;
+    snapshot_t burst;
+
+    watchdog_ns = 150000.0;
+    bring_up();
+    write_ctrl(1'b0, 3, 2, 2);
+    set_owned_bins(0, 15);
+    foreign_every = 40;
+
+    // refuse masks of four lanes or fewer
+    apb_refused(1'b1, ADDR_LANE_ENABLE, 32'h0F, "4-lane mask 0x0F");
+    apb_refused(1'b1, ADDR_LANE_ENABLE, 32'h35, "4-lane mask 0x35");
+    apb_refused(1'b1, ADDR_LANE_ENABLE, 32'hCF, "4-lane mask with upper bits");
+    apb_refused(1'b1, ADDR_LANE_ENABLE, 32'h00, "empty mask");
+    expect_register(ADDR_LANE_ENABLE, ALL_LANES, "LANE_ENABLE after refusals");
+    apb_write(ADDR_LANE_ENABLE, 32'hFF);
+    expect_register(ADDR_LANE_ENABLE, ALL_LANES, "LANE_ENABLE with upper bits");
+
+    // run every 5-lane mask at full rate
+    for (int lane = 0; lane < LANES; lane++) begin
+      logic [31:0] mask;
+      mask = ALL_LANES & ~(32'h1 << lane);
+      apb_write(ADDR_LANE_ENABLE, mask);
+      expect_register(ADDR_LANE_ENABLE, mask, "LANE_ENABLE");
+      write_ctrl(1'b1, 3, 2 + lane % 3, 2);
+      owned_budget = 32;
+      traffic_on = 1'b1;
+      check_live_read($urandom_range(0, 15), $urandom_range(0, 35));
+
+      // refuse LANE_ENABLE while ENABLE is 1
+      apb_refused(1'b1, ADDR_LANE_ENABLE, ALL_LANES, "LANE_ENABLE write with ENABLE set");
+      while (owned_budget != 0) begin
+        @(negedge clk);
+      end
+      write_ctrl(1'b0, 3, 2 + lane % 3, 2);
+ 
+      wait_cycles(SETTLE);
+      check_live_read($urandom_range(0, 15), $urandom_range(0, 35));
+      wait_status_set(STATUS_IDLE, "IDLE");
+
+      $display("[%0d] mask %02h ran 32 snapshots", cycle, mask);
+    end
+    apb_write(ADDR_LANE_ENABLE, ALL_LANES);
+    apb_read(ADDR_DROP_COUNT, drops);
+    if (drops != 0) begin
+      fail($sformatf("%0d snapshots dropped with five lanes", drops));
+    end
+
+    // check every bin through an evaluation
+    write_ctrl(1'b1, 3, 2, 2);
+    for (int bin = 0; bin < LOCAL_BINS; bin += 5) begin
+      load_weights(bin, 2047);
+    end
+    start_eval();
+    wait_evals(3000);
+    traffic_on = 1'b0;
+    wait_cycles(SETTLE);
+
+    // fill the buffer with a burst of one snapshot every cycle
+    write_ctrl(1'b1, 3, 0, 2);
+    burst = extreme_snapshot();
+    owned_mode = 1;
+    owned_data[6] = burst;
+    owned_bins.delete();
+    owned_bins.push_back(6);
+    owned_index = 0;
+    model_owned = 1'b0;
+    traffic_period = 1;
+    foreign_snapshots = 1'b0;
+    owned_budget = -1;
+    traffic_on = 1'b1;
+    wait_cycles(4);
+    accept_snapshot(6, burst, last_owned_sample);
+    wait_cycles(4);
+
+    // clear ENABLE with two snapshots buffered
+    apb_write(ADDR_CTRL, 32'h0 | (3 << 4) | (0 << 8) | (2 << 12));
+    tb_enable = 1'b0;
+    traffic_on = 1'b0;
+    traffic_period = 8;
+    foreign_snapshots = 1'b1;
+    model_owned = 1'b1;
+    owned_mode = 0;
+
+    // retry LANE_ENABLE until IDLE, bracketed by STATUS reads
+    refused_first = -1;
+    status = '0;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      bit idle_before;
+      idle_before = status[STATUS_IDLE];
+      apb_access(1'b1, ADDR_LANE_ENABLE, 32'h3E, unused, error);
+      if (refused_first < 0) begin
+        refused_first = error;
+      end
+      read_status(status);
+      if (idle_before && error) begin
+        fail("LANE_ENABLE refused after STATUS read IDLE");
+      end
+      if (!status[STATUS_IDLE] && !error) begin
+        fail("LANE_ENABLE accepted while not IDLE");
+      end
+      if (!error) begin
+        break;
+      end
+      if (attempt == 39) begin
+        fail("LANE_ENABLE never accepted after ENABLE cleared");
+      end
+    end
+    $display("[%0d] first LANE_ENABLE write after clearing ENABLE was %s", cycle, refused_first ? "refused" : "accepted");
+    expect_register(ADDR_LANE_ENABLE, 32'h3E, "LANE_ENABLE after IDLE");
+    apb_read(ADDR_DROP_COUNT, drops);
+    if (drops == 0) begin
+      fail("burst of owned snapshots dropped none");
+    end
+    $display("[%0d] burst dropped %0d snapshots", cycle, drops);
+    apb_write(ADDR_DROP_COUNT, 32'h0);
+    expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after clear");
+    check_bin(6);
+    apb_write(ADDR_LANE_ENABLE, ALL_LANES);
+    finish_run(0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Arithmetic corners
+  // ------------------------------------------------------------------
+
+  task automatic run_arith();
+    int products [7] = '{0, 7, 0, 7, 3, 5, 1};
+    int forgets [7] = '{0, 15, 15, 0, 1, 2, 4};
+
+    watchdog_ns = 200000.0;
+    bring_up();
+    write_ctrl(1'b1, 6, 0, 0);
+    foreign_every = 40;
+
+    // shift extremes with saturating inputs
+    for (int combo = 0; combo < 7; combo++) begin
+      write_ctrl(1'b1, 6, forgets[combo], products[combo]);
+      set_owned_bins(0, 3);
+      owned_mode = 2;
+      send_owned(12);
+      for (int check = 0; check < 8; check++) begin
+        check_live_read($urandom_range(0, 3), (check < 4) ? pair_index(check, check) : $urandom_range(0, 35));
+      end
+      $display("[%0d] PRODUCT_SHIFT %0d FORGET_SHIFT %0d matched", cycle, products[combo], forgets[combo]);
+    end
+    check_bin(0);
+
+    // dead band at three levels and FORGET_SHIFT 8 to 15
+    for (int forget = 8; forget <= 15; forget++) begin
+      int band;
+      int targets [3];
+      band = 1 << (forget - 1);
+      targets[0] = band / 2;
+      targets[1] = band + 1;
+      targets[2] = band + 5;
+
+      // clear the three bins with FORGET_SHIFT 0
+      write_ctrl(1'b1, 6, 0, 0);
+      set_owned_bins(4, 6);
+      owned_mode = 1;
+      for (int level = 0; level < 3; level++) begin
+        owned_data[4 + level] = '0;
+      end
+      send_owned(3);
+
+      // settle on the constant levels
+      write_ctrl(1'b1, 6, forget, 0);
+      for (int level = 0; level < 3; level++) begin
+        owned_data[4 + level] = level_snapshot(targets[level]);
+        if (scale_product(element_i(owned_data[4 + level], 0) ** 2 + element_q(owned_data[4 + level], 0) ** 2, 0) != targets[level]) begin
+          fail("level snapshot misses its target");
+        end
+      end
+      send_owned(24);
+      for (int level = 0; level < 3; level++) begin
+        int settled;
+        settled = (targets[level] > band) ? targets[level] - band : 0;
+        for (int check = 0; check < 3; check++) begin
+          int pair;
+          logic [31:0] data;
+          pair = (check == 0) ? 0 : (check == 1) ? pair_index(3, 3) : pair_index(2, 6);
+          check_live_read(4 + level, pair);
+          data = live_data;
+          if (data != {16'h0, 16'(settled)}) begin
+            fail($sformatf("entry %0d at FORGET_SHIFT %0d and q = %0d reads %08h, settled value %0d",
+                           pair, forget, targets[level], data, settled));
+          end
+        end
+      end
+      $display("[%0d] dead band at FORGET_SHIFT %0d settled at 0, 1 and 5", cycle, forget);
+    end
+    owned_mode = 0;
+
+    // write FORGET_SHIFT at each cycle of a snapshot
+    write_ctrl(1'b1, 6, 0, 2);
+    set_owned_bins(7, 7);
+    owned_budget = -1;
+    traffic_on = 1'b1;
+    for (int offset = 0; offset < 8; offset++) begin
+      after_owned(offset);
+      write_ctrl(1'b1, 6, (offset % 2 == 0) ? 12 : 0, 2);
+      check_live_read(7, 0);
+      check_live_read(7, pair_index(1, 1));
+      check_live_read(7, pair_index(4, 6));
+      check_live_read(7, 35);
+    end
+    traffic_on = 1'b0;
+    wait_cycles(SETTLE);
+    check_bin(7);
+    $display("[%0d] FORGET_SHIFT writes through a snapshot matched", cycle);
+    finish_run(0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Evaluation corners
+  // ------------------------------------------------------------------
+
+  task automatic run_eval();
+    logic [31:0] data;
+    logic [31:0] status;
+    cov_t indefinite;
+    weights_t weights;
+    longint power;
+    longint azimuth;
+    longint elevation;
+    int found;
+
+    watchdog_ns = 250000.0;
+    bring_up();
+    write_ctrl(1'b1, 1, 3, 2);
+    set_owned_bins(0, 15);
+    traffic_on = 1'b1;
+    foreign_every = 60;
+
+    // zero weights give zero power in every bin
+    start_eval();
+    wait_evals(3000);
+    $display("[%0d] zero-power evaluation matched", cycle);
+
+    // make bin 9 indefinite with saturated cross terms
+    set_owned_bins(0, 8);
+    traffic_on = 1'b0;
+    write_ctrl(1'b1, 1, 0, 7);
+    wait_cycles(SETTLE);
+    begin
+      int parts_i [ELEMENTS] = '{511, 511, 0, 0, 0, 0, 0, 0};
+      int parts_q [ELEMENTS] = '{511, 0, 0, 0, 0, 0, 0, 0};
+      queue_snapshot(9, make_snapshot(parts_i, parts_q), 1'b1);
+      queue_snapshot(10, extreme_snapshot(), 1'b1);
+    end
+    wait_cycles(SETTLE);
+    write_ctrl(1'b1, 1, 3, 2);
+    traffic_on = 1'b1;
+
+    // search for sum weights with negative power
+    indefinite = cov_hist[9][cov_count[9] % HISTORY];
+    found = 0;
+    for (int trial = 0; trial < 2000 && !found; trial++) begin
+      weights = '0;
+      for (int index = 0; index < WEIGHTS; index++) begin
+        weights[24*index +: 24] = {12'($urandom_range(0, 400) - 200), 12'($urandom_range(0, 400) - 200)};
+      end
+      beam_terms(indefinite, weights, power, azimuth, elevation);
+      if (power < 0) begin
+        found = 1;
+      end
+    end
+    if (!found) begin
+      fail("no weights give negative power in bin 9");
+    end
+    for (int index = 0; index < WEIGHTS; index++) begin
+      stage_weight(9, index, weights[24*index +: 24]);
+    end
+    commit_weights();
+    $display("[%0d] bin 9 weights give P = %0d", cycle, power);
+
+    // large difference weights saturate the errors of bin 10
+    for (int index = 0; index < WEIGHTS; index++) begin
+      stage_weight(10, index, (index < 8) ? 24'h000_010 : 24'h7FF_7FF);
+    end
+    commit_weights();
+    load_weights(0, 2047);
+    load_weights(3, 2047);
+    load_weights(6, 2047);
+    load_weights(12, 2047);
+    load_weights(15, 2047);
+
+    // evaluate with one bin updated every 8 cycles
+    set_owned_bins(0, 0);
+    start_eval();
+    wait_evals(3000);
+    $display("[%0d] evaluation with bin 0 updated every 8 cycles matched", cycle);
+
+    // start twice while one runs
+    set_owned_bins(0, 15);
+    start_eval();
+    start_eval();
+    start_eval();
+    apb_read(ADDR_EVAL_CTRL, data);
+    if (data != 32'h3) begin
+      fail($sformatf("EVAL_CTRL reads %08h with one evaluation running and one pending", data));
+    end
+    read_status(status);
+    if (!status[STATUS_EVAL_BUSY] || !status[STATUS_EVAL_PENDING]) begin
+      fail($sformatf("STATUS reads %08h with one evaluation pending", status));
+    end
+    wait_evals(5000);
+    wait_cycles(100);
+    expect_register(ADDR_EVAL_CTRL, 32'h0, "EVAL_CTRL after the evaluations");
+    if (starts_merged != 1) begin
+      fail("third start was not merged");
+    end
+    $display("[%0d] pending start ran once and the third merged", cycle);
+
+    // automatic starts, with the count restarted by a write
+    owned_hold = 1'b1;
+    apb_write(ADDR_EVAL_INTERVAL, 32'd20);
+    tb_interval = 20;
+    interval_count = 0;
+    owned_hold = 1'b0;
+    send_owned(10);
+    owned_hold = 1'b1;
+    apb_write(ADDR_EVAL_INTERVAL, 32'd20);
+    interval_count = 0;
+    owned_hold = 1'b0;
+    send_owned(50);
+    if (eval_low.size() != 2) begin
+      fail($sformatf("%0d evaluations expected from EVAL_INTERVAL", eval_low.size()));
+    end
+    owned_hold = 1'b1;
+    apb_write(ADDR_EVAL_INTERVAL, 32'd0);
+    tb_interval = 0;
+    owned_hold = 1'b0;
+    wait_evals(5000);
+    wait_cycles(100);
+    expect_register(ADDR_EVAL_CTRL, 32'h0, "EVAL_CTRL after the automatic starts");
+    $display("[%0d] automatic starts matched", cycle);
+    if (saturated_words == 0 || powerless_words == 0) begin
+      fail($sformatf("corners not reached: %0d saturated and %0d powerless words", saturated_words, powerless_words));
+    end
+    $display("[%0d] %0d words saturated, %0d without positive power", cycle, saturated_words, powerless_words);
+    finish_run(0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Error chain
+  // ------------------------------------------------------------------
+
+  task automatic run_chain();
+    logic [31:0] status;
+    int alternations;
+
+    watchdog_ns = 200000.0;
+    bring_up();
+    write_ctrl(1'b1, 4, 3, 3);
+    set_owned_bins(0, 15);
+    traffic_on = 1'b1;
+    for (int bin = 0; bin < LOCAL_BINS; bin += 2) begin
+      load_weights(bin, 2047);
+    end
+
+    // pass a lone word three times
+    for (int probe = 0; probe < 3; probe++) begin
+      probe_passthrough = 1'b1;
+      send_words.push_back(foreign_word());
+      wait_chain_empty(100);
+      if (error_passthrough != 2) begin
+        fail($sformatf("lone western word took %0d cycles", error_passthrough));
+      end
+    end
+
+    // random back-pressure with western words
+    ready_mode = 1;
+    ready_percent = 40;
+    foreign_every = 3;
+    start_eval();
+    wait_evals(6000);
+    ready_percent = 80;
+    start_eval();
+    wait_evals(6000);
+    $display("[%0d] evaluations under random back-pressure matched", cycle);
+
+    // hold err_out until the queue is full
+    ready_mode = 2;
+    foreign_every = 1;
+    start_eval();
+    start_eval();
+    wait_cycles(2000);
+    read_status(status);
+    if (!status[STATUS_EVAL_BUSY]) begin
+      fail("evaluation finished with err_out held");
+    end
+    if (err_in_ready !== 1'b0) begin
+      fail("err_in_ready high with the skid buffer full");
+    end
+    $display("[%0d] queue full, evaluation waiting", cycle);
+
+    // release and check the turns
+    source_log.delete();
+    ready_mode = 0;
+    wait_cycles(40);
+    alternations = 0;
+    for (int index = 0; index + 1 < 20; index++) begin
+      if (source_log[index] == source_log[index + 1]) begin
+        fail($sformatf("err_out word %0d after release came from the same source as the one before", index + 1));
+      end
+    end
+    wait_evals(6000);
+    foreign_every = 0;
+    wait_chain_empty(500);
+    $display("[%0d] queue drained in turns, no word lost", cycle);
+    finish_run(0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Capture and weights
+  // ------------------------------------------------------------------
+
+  task automatic run_capture();
+    logic [31:0] status;
+    logic [31:0] flags;
+    weights_t previous;
+
+    watchdog_ns = 250000.0;
+    bring_up();
+    write_ctrl(1'b1, 7, 2, 3);
+    owned_bins.delete();
+    for (int bin = 0; bin < LOCAL_BINS; bin++) begin
+      owned_bins.push_back(5);
+      owned_bins.push_back(bin);
+    end
+    owned_index = 0;
+    traffic_on = 1'b1;
+    foreign_every = 50;
+    load_weights(5, 2047);
+    load_weights(6, 2047);
+
+    // capture under full load
+    capture_and_check(5);
+    capture_and_check(5);
+    capture_and_check($urandom_range(0, 15));
+
+    // block a capture behind a stalled evaluation
+    ready_mode = 2;
+    start_eval();
+    start_eval();
+    wait_cycles(2000);
+    apb_write(ADDR_CAPTURE, 32'd6);
+    read_status(status);
+    if (!status[STATUS_CAPTURE_BUSY]) begin
+      fail("capture finished while the evaluation was stalled");
+    end
+    apb_refused(1'b0, ADDR_CAPTURE_WINDOW, 32'h0, "capture window read while CAPTURE_BUSY");
+    apb_refused(1'b1, ADDR_CAPTURE, 32'd7, "CAPTURE write while CAPTURE_BUSY");
+    ready_mode = 0;
+    wait_status_clear(STATUS_CAPTURE_BUSY, "CAPTURE_BUSY");
+    expect_register(ADDR_CAPTURE, 32'd6, "CAPTURE after refusal");
+    wait_evals(5000);
+    $display("[%0d] capture refusals while busy checked", cycle);
+
+    // commit weights during an evaluation
+    start_eval();
+    load_weights(8, 2047);
+    load_weights(12, 2047);
+    load_weights(15, 2047);
+    wait_evals(5000);
+    $display("[%0d] commits during an evaluation matched", cycle);
+
+    // commit two weights only
+    previous = weights_now(8);
+    stage_weight(8, 3, 24'h123_456);
+    stage_weight(8, 17, 24'hFED_CBA);
+    read_status(status);
+    if (!status[STATUS_STAGED]) begin
+      fail("STAGED clear with weights staged");
+    end
+    apb_read(ADDR_WEIGHT_COMMIT, flags);
+    if (flags != {4'h0, 4'd8, 24'h020008}) begin
+      fail($sformatf("WEIGHT_COMMIT reads %08h after a partial staging", flags));
+    end
+    commit_weights();
+    for (int index = 0; index < WEIGHTS; index++) begin
+      logic [31:0] data;
+      logic [23:0] expected;
+      apb_read(weight_address(8, index), data);
+      expected = (index == 3) ? 24'h123_456 : (index == 17) ? 24'hFED_CBA : previous[24*index +: 24];
+      if (data != {8'h0, expected}) begin
+        fail($sformatf("weight %0d of bin 8 reads %08h after a partial commit", index, data));
+      end
+    end
+
+    // refuse staging for a second bin
+    stage_weight(2, 0, 24'h001_001);
+    stage_weight(3, 1, 24'h002_002);
+    apb_read(ADDR_WEIGHT_COMMIT, flags);
+    if (flags != {4'h0, 4'd2, 24'h000001}) begin
+      fail($sformatf("WEIGHT_COMMIT reads %08h after a refused staging", flags));
+    end
+    commit_weights();
+    start_eval();
+    wait_evals(5000);
+    $display("[%0d] partial commit and second-bin refusal checked", cycle);
+    finish_run(0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Port sharing through a snapshot
+  // ------------------------------------------------------------------
+
+  task automatic run_sharing();
+    watchdog_ns = 250000.0;
+    bring_up();
+    write_ctrl(1'b1, 0, 1, 4);
+    set_owned_bins(0, 15);
+    traffic_on = 1'b1;
+    load_weights(0, 2047);
+    load_weights(1, 2047);
+
+    // step live reads of a bin updated every 8 cycles
+    set_owned_bins(0, 0);
+    for (int round = 0; round < 6; round++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        after_owned(offset);
+        check_live_read(0, $urandom_range(0, 35));
+      end
+    end
+    $display("[%0d] live reads through every cycle of a snapshot matched", cycle);
+
+    // step evaluation starts the same way
+    for (int offset = 0; offset < 8; offset++) begin
+      after_owned(offset);
+      start_eval();
+      wait_evals(3000);
+    end
+    $display("[%0d] evaluation starts through every cycle of a snapshot matched", cycle);
+    finish_run(0);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run selection
   // ------------------------------------------------------------------
 
@@ -1080,6 +1932,13 @@ module mpt_tb;
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
       "workload": run_workload();
+      "resets": run_resets();
+      "lanes": run_lanes();
+      "arith": run_arith();
+      "eval": run_eval();
+      "chain": run_chain();
+      "capture": run_capture();
+      "sharing": run_sharing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   end
