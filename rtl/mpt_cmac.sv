@@ -1,0 +1,148 @@
+// Complex multiply-accumulate unit
+module mpt_cmac (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               operand_valid,
+  input  logic               operand_first,
+  input  logic               operand_last,
+  input  logic               operand_conjugate,
+  input  logic signed [17:0] a_real,
+  input  logic signed [17:0] a_imag,
+  input  logic signed [11:0] b_real,
+  input  logic signed [11:0] b_imag,
+  output logic               sum_valid,
+  output logic signed [35:0] sum_real,
+  output logic signed [31:0] sum_imag
+);
+
+  // Control pipeline
+  logic [2:0] stage_valid;
+  logic [2:0] stage_first;
+  logic [2:0] stage_last;
+  logic [2:0] stage_conjugate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      sum_valid <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[1:0], operand_valid};
+      sum_valid <= stage_valid[2] & stage_last[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_first <= {stage_first[1:0], operand_first};
+    stage_last <= {stage_last[1:0], operand_last};
+    stage_conjugate <= {stage_conjugate[1:0], operand_conjugate};
+  end
+
+  // Pre-add for three real products (Gauss), conjugating a on request
+  logic signed [18:0] k1_a;
+  logic signed [11:0] k1_b;
+  logic signed [17:0] k2_a;
+  logic signed [12:0] k2_b;
+  logic signed [17:0] k3_a;
+  logic signed [12:0] k3_b;
+  logic               operand_clk;
+
+  mpt_clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (operand_valid),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (operand_conjugate) begin
+      k1_a <= 19'(a_real) - 19'(a_imag);
+    end else begin
+      k1_a <= 19'(a_real) + 19'(a_imag);
+    end
+    k1_b <= b_real;
+    k2_a <= a_real;
+    k2_b <= 13'(b_imag) - 13'(b_real);
+    k3_a <= a_imag;
+    k3_b <= 13'(b_real) + 13'(b_imag);
+  end
+
+  // Real products k1 = br(ar + ai), k2 = ar(bi - br), k3 = ai(br + bi)
+  logic signed [30:0] k1;
+  logic signed [30:0] k2;
+  logic signed [30:0] k3;
+
+  mpt_eval_multiplier #(
+    .A_BITS     (19),
+    .B_BITS     (12),
+    .SLICE_BITS (6)
+  ) u_k1 (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .partial_enable (stage_valid[0]),
+    .product_enable (stage_valid[1]),
+    .a              (k1_a),
+    .b              (k1_b),
+    .product        (k1)
+  );
+
+  mpt_eval_multiplier #(
+    .A_BITS     (18),
+    .B_BITS     (13),
+    .SLICE_BITS (7)
+  ) u_k2 (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .partial_enable (stage_valid[0]),
+    .product_enable (stage_valid[1]),
+    .a              (k2_a),
+    .b              (k2_b),
+    .product        (k2)
+  );
+
+  mpt_eval_multiplier #(
+    .A_BITS     (18),
+    .B_BITS     (13),
+    .SLICE_BITS (7)
+  ) u_k3 (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .partial_enable (stage_valid[0]),
+    .product_enable (stage_valid[1]),
+    .a              (k3_a),
+    .b              (k3_b),
+    .product        (k3)
+  );
+
+  // Combine and accumulate
+  logic signed [31:0] term_real;
+  logic signed [31:0] term_imag;
+  logic               sum_clk;
+
+  always_comb begin
+    if (stage_conjugate[2]) begin
+      term_real = 32'(k1) + 32'(k3);
+    end else begin
+      term_real = 32'(k1) - 32'(k3);
+    end
+    term_imag = 32'(k1) + 32'(k2);
+  end
+
+  mpt_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (stage_valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (stage_first[2]) begin
+      sum_real <= 36'(term_real);
+      sum_imag <= term_imag;
+    end else begin
+      sum_real <= sum_real + 36'(term_real);
+      sum_imag <= sum_imag + term_imag;
+    end
+  end
+
+endmodule
