@@ -97,7 +97,8 @@ module mpt_regs
   state_t      state;
   state_t      state_next;
   logic        request_synced;
-  logic [2:0]  up_count;
+  logic [1:0]  settle_count;
+  logic        settled;
 
   logic        access_write;
   logic [9:0]  word;
@@ -175,21 +176,21 @@ module mpt_regs
     .q     (request_synced)
   );
 
-  // Hold core-up low for eight cycles after reset. The bridge samples it on a
-  // slower clock and must see every reset, however short.
+  // Raise core-up at once, and let the request synchronizer fill before
+  // trusting it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      up_count <= '0;
+      settle_count <= '0;
       core_up <= 1'b0;
     end else begin
-      if (!core_up) begin
-        up_count <= up_count + 3'd1;
-      end
-      if (&up_count) begin
-        core_up <= 1'b1;
+      core_up <= 1'b1;
+      if (!settled) begin
+        settle_count <= settle_count + 2'd1;
       end
     end
   end
+
+  assign settled = settle_count[1];
 
   // Capture the held payload
   assign take_request = state == IDLE && request_synced;
@@ -262,12 +263,16 @@ module mpt_regs
   assign refuse = in_registers ? register_refuse : !(in_covariance || in_weights || in_capture) || memory_refuse;
   assign register_write = state == DECODE && in_registers && access_write && !register_refuse;
 
-  // Sequence the access
+  // Sequence the access. A request that is already up after reset was handed
+  // over before rst_n and is refused, since the bridge may have missed a short
+  // reset and still waits for its acknowledge.
   always_comb begin
     state_next = state;
     unique case (state)
       WAIT_RELEASE: begin
-        if (core_up && !request_synced) begin
+        if (settled && request_synced) begin
+          state_next = ACKNOWLEDGE;
+        end else if (settled) begin
           state_next = IDLE;
         end
       end
@@ -406,6 +411,9 @@ module mpt_regs
     answer_error = 1'b0;
     answer_data = '0;
     unique case (state)
+      WAIT_RELEASE: begin
+        answer_error = 1'b1;
+      end
       DECODE: begin
         answer_error = refuse;
         if (!refuse && !access_write) begin
