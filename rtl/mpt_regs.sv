@@ -343,8 +343,12 @@ module mpt_regs
     .gated_clk (divider_clk)
   );
 
-  always_ff @(posedge divider_clk) begin
-    if (state == DECODE) begin
+  always_ff @(posedge divider_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divide_step <= '0;
+      remainder <= '0;
+      quotient <= '0;
+    end else if (state == DECODE) begin
       divide_step <= 2'd3;
       if (in_weights) begin
         remainder <= word - WEIGHT_WORD;
@@ -374,9 +378,14 @@ module mpt_regs
     .gated_clk (location_clk)
   );
 
-  always_ff @(posedge location_clk) begin
-    host_read_bank <= pair_bank(pair);
-    host_read_row <= entry_row;
+  always_ff @(posedge location_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_read_bank <= '0;
+      host_read_row <= '0;
+    end else begin
+      host_read_bank <= pair_bank(pair);
+      host_read_row <= entry_row;
+    end
   end
 
   assign weight_host_write = access_write;
