@@ -1,0 +1,25 @@
+# mpt functional mode
+
+set core_period 7.518
+set apb_period 20.0
+set edge_delay 3.0
+set apb_delay 10.0
+set edge_load 0.010
+
+# Clocks
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name pclk -period $apb_period [get_ports pclk]
+
+# Hold the test pins low at sign-off. The flow leaves them free, so that shift
+# paths get their hold repair in the same runs.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+source constraints/mpt_common.tcl
+
+# Reset inputs
+# Both resets are asserted asynchronously and released through a synchronizer
+# in their own domain, so they are bounded like a crossing and not hold checked.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -1,0 +1,72 @@
+# mpt flow configuration
+
+# Design
+export DESIGN_NAME = mpt
+export DESIGN_NICKNAME = mpt
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = constraints/mpt_func.sdc
+export MPT_SDC_FILE = $(SDC_FILE)
+
+# Memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# Corners
+# Synthesis maps against the slow corner, where the targets hold. Every later
+# stage times and repairs the slow and the fast corner together.
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7518
+export REMOVE_ABC_BUFFERS = 1
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export MPT_UTILIZATION = 52
+export MPT_ASPECT_RATIO = 1.3
+export MPT_CORE_MARGIN = 10.08
+export MAKE_TRACKS = flow/tracks.tcl
+export FASTROUTE_TCL = flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# Macros and pins
+export MACRO_PLACEMENT_TCL = flow/macros.tcl
+export MPT_CHANNEL = 55
+export MPT_HALO = 6
+export POST_MACRO_PLACE_TCL = flow/pins.tcl
+export TAPCELL_TCL = flow/keepouts.tcl
+
+# Scan and power grid
+export PRE_PDN_TCL = flow/scan_replace.tcl
+export PDN_TCL = flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/scan_chains.tcl
+export MPT_SCAN_CHAINS = 8
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/post_cts.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

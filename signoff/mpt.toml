@@ -1,0 +1,58 @@
+include = "signoff/mpt.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/mpt/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/mpt/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/mpt/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mpt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpt_shift.sdc"]
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops before the power grid and are stitched into chains after global placement, and the RTL ties scan_out low until then"
+
+# Clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers, so the tester drives every reset pin directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*host_request", "*host_acknowledge", "*core_up", "*core_idle"]
+reason = "handshake request and acknowledge levels and the core status levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*host_write", "*host_address", "*host_write_data", "*host_read_data_held", "*host_error"]
+reason = "handshake payload, held stable while the request or the acknowledge is up and sampled only after that level is synchronized"
+
+# Layers
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
