@@ -63,6 +63,9 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+
 # Repair
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -8,11 +8,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Flow stages
 .PHONY: synth floorplan place cts grt route final
-synth floorplan place cts route:
+synth floorplan place cts grt route:
 	$(ORFS) $@
-
-grt:
-	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
 
 final:
 	$(ORFS) finish
