@@ -94,7 +94,7 @@ module mpt_tb;
   longint core_release = NEVER;
   longint apb_release = NEVER;
   bit     checking = 1'b0;
-  real    watchdog_ns = 200000.0;
+  longint watchdog_cycles = 30000;
 
   // Configuration as the bench knows it
   bit     tb_enable = 1'b0;
@@ -193,8 +193,8 @@ module mpt_tb;
   initial begin
     forever begin
       #1000.0;
-      if ($realtime > watchdog_ns) begin
-        fail($sformatf("watchdog at %0.0f ns, cycle %0d, test %s", $realtime, cycle, test_name));
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog at cycle %0d, test %s", cycle, test_name));
       end
     end
   end
@@ -837,11 +837,26 @@ module mpt_tb;
     core_release = cycle + 1;
   endtask
 
+  // Poll BRIDGE_STATUS until the bridge sees the core out of reset
+  task automatic wait_core_up();
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      apb_read(ADDR_BRIDGE_STATUS, data);
+      tries++;
+      if (tries > 100) begin
+        fail("CORE_IN_RESET stays set");
+      end
+    end while (data[0]);
+  endtask
+
   // Poll READY with memory accesses refused before it
   task automatic wait_ready();
     logic [31:0] status;
     int refusals;
     refusals = 0;
+    wait_core_up();
     read_status(status);
     while (!status[STATUS_READY]) begin
       logic [31:0] data;
@@ -873,7 +888,7 @@ module mpt_tb;
     reset_model();
     rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (4) @(negedge clk);
+    repeat (12) @(negedge clk);
     checking = 1'b1;
     repeat (4) @(negedge clk);
     fork
@@ -1041,7 +1056,7 @@ module mpt_tb;
     longint eval_cycles;
     int bin_select;
 
-    watchdog_ns = 150000.0;
+    watchdog_cycles = 25000;
     bring_up();
 
     // enable with traffic on all local bins
@@ -1250,7 +1265,7 @@ module mpt_tb;
     bit error;
     int refusals;
 
-    watchdog_ns = 150000.0;
+    watchdog_cycles = 12000;
     bring_up();
     set_owned_bins(0, 15);
     traffic_on = 1'b1;
@@ -1301,9 +1316,7 @@ module mpt_tb;
     $display("[%0d] snapshot at edge 3 and western word at edge 4 after rst_n taken", cycle);
 
     // refuse memory, START, CAPTURE and WEIGHT_COMMIT during the clear
-    do begin
-      apb_read(ADDR_BRIDGE_STATUS, data);
-    end while (data[0]);
+    wait_core_up();
     refusals = 0;
     apb_refused(1'b1, ADDR_EVAL_CTRL, 32'h1, "START before READY");
     if (apb_end > core_release + 200) begin
@@ -1382,7 +1395,7 @@ module mpt_tb;
     int refused_first;
     snapshot_t burst;
 
-    watchdog_ns = 150000.0;
+    watchdog_cycles = 16000;
     bring_up();
     write_ctrl(1'b0, 3, 2, 2);
     set_owned_bins(0, 15);
@@ -1429,6 +1442,7 @@ module mpt_tb;
 
     // check every bin through an evaluation
     write_ctrl(1'b1, 3, 2, 2);
+    owned_budget = -1;
     for (int bin = 0; bin < LOCAL_BINS; bin += 5) begin
       load_weights(bin, 2047);
     end
@@ -1487,7 +1501,12 @@ module mpt_tb;
         fail("LANE_ENABLE never accepted after ENABLE cleared");
       end
     end
-    $display("[%0d] first LANE_ENABLE write after clearing ENABLE was %s", cycle, refused_first ? "refused" : "accepted");
+    if (refused_first) begin
+      $display("[%0d] first LANE_ENABLE write after clearing ENABLE was refused", cycle);
+    end
+    else begin
+      $display("[%0d] first LANE_ENABLE write after clearing ENABLE was accepted", cycle);
+    end
     expect_register(ADDR_LANE_ENABLE, 32'h3E, "LANE_ENABLE after IDLE");
     apb_read(ADDR_DROP_COUNT, drops);
     if (drops == 0) begin
@@ -1509,7 +1528,7 @@ module mpt_tb;
     int products [7] = '{0, 7, 0, 7, 3, 5, 1};
     int forgets [7] = '{0, 15, 15, 0, 1, 2, 4};
 
-    watchdog_ns = 200000.0;
+    watchdog_cycles = 20000;
     bring_up();
     write_ctrl(1'b1, 6, 0, 0);
     foreign_every = 40;
@@ -1607,7 +1626,7 @@ module mpt_tb;
     longint elevation;
     int found;
 
-    watchdog_ns = 250000.0;
+    watchdog_cycles = 22000;
     bring_up();
     write_ctrl(1'b1, 1, 3, 2);
     set_owned_bins(0, 15);
@@ -1732,7 +1751,7 @@ module mpt_tb;
     logic [31:0] status;
     int alternations;
 
-    watchdog_ns = 200000.0;
+    watchdog_cycles = 20000;
     bring_up();
     write_ctrl(1'b1, 4, 3, 3);
     set_owned_bins(0, 15);
@@ -1780,8 +1799,14 @@ module mpt_tb;
     // release and check the turns
     source_log.delete();
     ready_mode = 0;
-    wait_cycles(40);
     alternations = 0;
+    while (source_log.size() < 20) begin
+      @(negedge clk);
+      alternations++;
+      if (alternations > 200) begin
+        fail("queue did not drain after err_out_ready rose");
+      end
+    end
     for (int index = 0; index + 1 < 20; index++) begin
       if (source_log[index] == source_log[index + 1]) begin
         fail($sformatf("err_out word %0d after release came from the same source as the one before", index + 1));
@@ -1803,7 +1828,7 @@ module mpt_tb;
     logic [31:0] flags;
     weights_t previous;
 
-    watchdog_ns = 250000.0;
+    watchdog_cycles = 22000;
     bring_up();
     write_ctrl(1'b1, 7, 2, 3);
     owned_bins.delete();
@@ -1890,7 +1915,7 @@ module mpt_tb;
   // ------------------------------------------------------------------
 
   task automatic run_sharing();
-    watchdog_ns = 250000.0;
+    watchdog_cycles = 20000;
     bring_up();
     write_ctrl(1'b1, 0, 1, 4);
     set_owned_bins(0, 15);
