@@ -17,34 +17,32 @@ module mpt_cmac (
 );
 
   // Control pipeline
-  logic [2:0] stage_valid;
-  logic [2:0] stage_first;
-  logic [2:0] stage_last;
-  logic [2:0] stage_conjugate;
+  logic [3:0] stage_valid;
+  logic [3:0] stage_first;
+  logic [3:0] stage_last;
+  logic [3:0] stage_conjugate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       sum_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[1:0], operand_valid};
-      sum_valid <= stage_valid[2] & stage_last[2];
+      stage_valid <= {stage_valid[2:0], operand_valid};
+      sum_valid <= stage_valid[3] & stage_last[3];
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_first <= {stage_first[1:0], operand_first};
-    stage_last <= {stage_last[1:0], operand_last};
-    stage_conjugate <= {stage_conjugate[1:0], operand_conjugate};
+    stage_first <= {stage_first[2:0], operand_first};
+    stage_last <= {stage_last[2:0], operand_last};
+    stage_conjugate <= {stage_conjugate[2:0], operand_conjugate};
   end
 
-  // Pre-add for three real products (Gauss), conjugating a on request
-  logic signed [18:0] k1_a;
-  logic signed [11:0] k1_b;
-  logic signed [17:0] k2_a;
-  logic signed [12:0] k2_b;
-  logic signed [17:0] k3_a;
-  logic signed [12:0] k3_b;
+  // Operand registers
+  logic signed [17:0] held_a_real;
+  logic signed [17:0] held_a_imag;
+  logic signed [11:0] held_b_real;
+  logic signed [11:0] held_b_imag;
   logic               operand_clk;
 
   mpt_clock_gate u_operand_gate (
@@ -55,16 +53,39 @@ module mpt_cmac (
   );
 
   always_ff @(posedge operand_clk) begin
-    if (operand_conjugate) begin
-      k1_a <= 19'(a_real) - 19'(a_imag);
+    held_a_real <= a_real;
+    held_a_imag <= a_imag;
+    held_b_real <= b_real;
+    held_b_imag <= b_imag;
+  end
+
+  // Pre-add for three real products (Gauss), conjugating a on request
+  logic signed [18:0] k1_a;
+  logic signed [11:0] k1_b;
+  logic signed [17:0] k2_a;
+  logic signed [12:0] k2_b;
+  logic signed [17:0] k3_a;
+  logic signed [12:0] k3_b;
+  logic               pre_add_clk;
+
+  mpt_clock_gate u_pre_add_gate (
+    .clk       (clk),
+    .enable    (stage_valid[0]),
+    .scan_en   (scan_en),
+    .gated_clk (pre_add_clk)
+  );
+
+  always_ff @(posedge pre_add_clk) begin
+    if (stage_conjugate[0]) begin
+      k1_a <= 19'(held_a_real) - 19'(held_a_imag);
     end else begin
-      k1_a <= 19'(a_real) + 19'(a_imag);
+      k1_a <= 19'(held_a_real) + 19'(held_a_imag);
     end
-    k1_b <= b_real;
-    k2_a <= a_real;
-    k2_b <= 13'(b_imag) - 13'(b_real);
-    k3_a <= a_imag;
-    k3_b <= 13'(b_real) + 13'(b_imag);
+    k1_b <= held_b_real;
+    k2_a <= held_a_real;
+    k2_b <= 13'(held_b_imag) - 13'(held_b_real);
+    k3_a <= held_a_imag;
+    k3_b <= 13'(held_b_real) + 13'(held_b_imag);
   end
 
   // Real products k1 = br(ar + ai), k2 = ar(bi - br), k3 = ai(br + bi)
@@ -79,8 +100,8 @@ module mpt_cmac (
   ) u_k1 (
     .clk            (clk),
     .scan_en        (scan_en),
-    .partial_enable (stage_valid[0]),
-    .product_enable (stage_valid[1]),
+    .partial_enable (stage_valid[1]),
+    .product_enable (stage_valid[2]),
     .a              (k1_a),
     .b              (k1_b),
     .product        (k1)
@@ -93,8 +114,8 @@ module mpt_cmac (
   ) u_k2 (
     .clk            (clk),
     .scan_en        (scan_en),
-    .partial_enable (stage_valid[0]),
-    .product_enable (stage_valid[1]),
+    .partial_enable (stage_valid[1]),
+    .product_enable (stage_valid[2]),
     .a              (k2_a),
     .b              (k2_b),
     .product        (k2)
@@ -107,8 +128,8 @@ module mpt_cmac (
   ) u_k3 (
     .clk            (clk),
     .scan_en        (scan_en),
-    .partial_enable (stage_valid[0]),
-    .product_enable (stage_valid[1]),
+    .partial_enable (stage_valid[1]),
+    .product_enable (stage_valid[2]),
     .a              (k3_a),
     .b              (k3_b),
     .product        (k3)
@@ -120,7 +141,7 @@ module mpt_cmac (
   logic               sum_clk;
 
   always_comb begin
-    if (stage_conjugate[2]) begin
+    if (stage_conjugate[3]) begin
       term_real = 32'(k1) + 32'(k3);
     end else begin
       term_real = 32'(k1) - 32'(k3);
@@ -130,13 +151,13 @@ module mpt_cmac (
 
   mpt_clock_gate u_sum_gate (
     .clk       (clk),
-    .enable    (stage_valid[2]),
+    .enable    (stage_valid[3]),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    if (stage_first[2]) begin
+    if (stage_first[3]) begin
       sum_real <= 36'(term_real);
       sum_imag <= term_imag;
     end else begin

@@ -29,15 +29,16 @@ module mpt_eval_serial_multiplier (
     end
   end
 
-  // Select 0, +-a or +-2a from the digit window
+  // Select 0, a or 2a from the digit window, inverted for a negative digit
   always_comb begin
     case (multiplier[17:15])
-      3'b001, 3'b010: digit_term = 20'(multiplicand);
-      3'b011:         digit_term = 20'(multiplicand) <<< 1;
-      3'b100:         digit_term = -(20'(multiplicand) <<< 1);
-      3'b101, 3'b110: digit_term = -20'(multiplicand);
-      default:        digit_term = '0;
+      3'b001, 3'b010, 3'b101, 3'b110: digit_term = 20'(multiplicand);
+      3'b011, 3'b100:                 digit_term = 20'(multiplicand) <<< 1;
+      default:                        digit_term = '0;
     endcase
+    if (multiplier[17]) begin
+      digit_term = ~digit_term;
+    end
   end
 
   mpt_clock_gate u_operand_gate (
@@ -47,7 +48,8 @@ module mpt_eval_serial_multiplier (
     .gated_clk (operand_clk)
   );
 
-  // Shift the product left by one digit and add the next term
+  // Shift the product left by one digit and add the next term. The +1 that
+  // completes a negative term goes into the two zero bits of the shift.
   always_ff @(posedge operand_clk) begin
     if (start) begin
       multiplicand <= a;
@@ -55,7 +57,7 @@ module mpt_eval_serial_multiplier (
       product <= '0;
     end else begin
       multiplier <= {multiplier[15:0], 2'b00};
-      product <= (product <<< 2) + 36'(digit_term);
+      product <= {product[33:0], 1'b0, multiplier[17]} + 36'(digit_term);
     end
   end
 
