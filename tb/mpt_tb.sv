@@ -556,6 +556,16 @@ module mpt_tb;
     endcase
   end
 
+  // Keep the east outputs and err_in_ready steady while inputs change
+  always @(negedge clk) begin
+    logic [217:0] outputs;
+    outputs = {snap_out_tdata, snap_out_tuser, snap_out_tvalid, err_out_data, err_out_valid, err_in_ready};
+    #0.5;
+    if (checking && rst_n === 1'b1 && outputs !== {snap_out_tdata, snap_out_tuser, snap_out_tvalid, err_out_data, err_out_valid, err_in_ready}) begin
+      fail($sformatf("bus outputs changed with the inputs at cycle %0d", cycle));
+    end
+  end
+
   // Wait for clock edges
   task automatic wait_cycles(input int count);
     repeat (count) @(negedge clk);
@@ -765,15 +775,20 @@ module mpt_tb;
     end
   endtask
 
+  // Random complex weight
+  function automatic logic [23:0] random_weight(input int magnitude);
+    logic [11:0] real_part;
+    logic [11:0] imag_part;
+    real_part = 12'($urandom_range(0, 2 * magnitude) - magnitude);
+    imag_part = 12'($urandom_range(0, 2 * magnitude) - magnitude);
+    return {imag_part, real_part};
+  endfunction
+
   // Write a full random weight set for a bin and commit it
   task automatic load_weights(input int bin, input int magnitude);
     logic [31:0] flags;
     for (int index = 0; index < WEIGHTS; index++) begin
-      logic [11:0] real_part;
-      logic [11:0] imag_part;
-      real_part = 12'($urandom_range(0, 2 * magnitude) - magnitude);
-      imag_part = 12'($urandom_range(0, 2 * magnitude) - magnitude);
-      stage_weight(bin, index, {imag_part, real_part});
+      stage_weight(bin, index, random_weight(magnitude));
     end
     apb_read(ADDR_WEIGHT_COMMIT, flags);
     if (flags != {4'h0, 4'(bin), 24'hFFFFFF}) begin
@@ -1315,30 +1330,34 @@ module mpt_tb;
     end
     $display("[%0d] snapshot at edge 3 and western word at edge 4 after rst_n taken", cycle);
 
-    // refuse memory, START, CAPTURE and WEIGHT_COMMIT during the clear
+    // enable before READY, so owned snapshots pass uncounted
     wait_core_up();
-    refusals = 0;
+    expect_register(ADDR_CTRL, 32'h0, "CTRL after rst_n");
+    write_ctrl(1'b1, 2, 3, 2);
+
+    // refuse START, CAPTURE, WEIGHT_COMMIT and memory writes during the clear
     apb_refused(1'b1, ADDR_EVAL_CTRL, 32'h1, "START before READY");
-    if (apb_end > core_release + 200) begin
-      fail("clear window too short for the refusal checks");
-    end
     apb_refused(1'b1, ADDR_CAPTURE, 32'h2, "CAPTURE before READY");
     apb_refused(1'b1, ADDR_WEIGHT_COMMIT, 32'h0, "WEIGHT_COMMIT before READY");
     apb_refused(1'b1, weight_address(1, 1), 32'h123, "weight write before READY");
-    if (apb_end > core_release + 200) begin
-      fail("clear window too short for the refusal checks");
+
+    // Hold owned snapshots back before READY can rise, because the clear
+    // of 204 weight rows takes at least 204 cycles and the bench cannot see
+    // the exact cycle READY rises.
+    if (cycle > core_release + 200) begin
+      fail("clear window too short for the checks before READY");
     end
+    owned_hold = 1'b1;
 
     // accept register accesses before READY
-    expect_register(ADDR_CTRL, 32'h0, "CTRL after rst_n");
     expect_register(ADDR_LANE_ENABLE, ALL_LANES, "LANE_ENABLE after rst_n");
     apb_write(ADDR_EVAL_INTERVAL, 32'h0);
     expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after rst_n");
     expect_register(ADDR_WEIGHT_COMMIT, 32'h0, "WEIGHT_COMMIT after rst_n");
     wait_ready();
+    owned_hold = 1'b0;
 
     // run again after the release
-    write_ctrl(1'b1, 2, 3, 2);
     foreign_every = 30;
     load_weights(7, 1800);
     check_live_read(7, 3);
@@ -1397,7 +1416,19 @@ module mpt_tb;
 
     watchdog_cycles = 16000;
     bring_up();
+
+    // read unlisted bits as zero and refuse the unused and read-only ranges
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFF);
+    expect_register(ADDR_CTRL, 32'h0000_7F71, "CTRL with every bit written");
     write_ctrl(1'b0, 3, 2, 2);
+    expect_register(ADDR_CTRL, 32'h0000_2230, "CTRL");
+    apb_refused(1'b1, cov_address(2, 5), 32'h1234_5678, "covariance write");
+    apb_refused(1'b1, ADDR_CAPTURE_WINDOW, 32'h1, "capture window write");
+    apb_refused(1'b0, 12'hF24, 32'h0, "read of 0xF24");
+    apb_refused(1'b1, 12'hF3C, 32'h1, "write of 0xF3C");
+    apb_refused(1'b0, 12'hFD0, 32'h0, "read of 0xFD0");
+    apb_refused(1'b1, 12'hFFC, 32'h1, "write of 0xFFC");
+    check_live_read(2, 5);
     set_owned_bins(0, 15);
     foreign_every = 40;
 
@@ -1865,12 +1896,19 @@ module mpt_tb;
     wait_evals(5000);
     $display("[%0d] capture refusals while busy checked", cycle);
 
-    // commit weights during an evaluation
-    start_eval();
+    // commit weights as the evaluation reaches their bin
     load_weights(8, 2047);
-    load_weights(12, 2047);
-    load_weights(15, 2047);
-    wait_evals(5000);
+    for (int bin = 9; bin <= 14; bin += 5) begin
+      for (int index = 0; index < WEIGHTS; index++) begin
+        stage_weight(bin, index, random_weight(2047));
+      end
+      start_eval();
+      while (eval_next_bin < bin - 1) begin
+        @(negedge clk);
+      end
+      commit_weights();
+      wait_evals(5000);
+    end
     $display("[%0d] commits during an evaluation matched", cycle);
 
     // commit two weights only
