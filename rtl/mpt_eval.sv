@@ -53,24 +53,19 @@ module mpt_eval
   endfunction
 
   // Y-phase operand order: unit u serves rows 4u to 4u + 3, one column a cycle
-  function automatic logic [31:0][5:0] build_pairs(input int unit);
-    logic [31:0][5:0] pairs;
-    for (int c = 0; c < 32; c++) begin
-      pairs[c] = pair_of(4 * unit + c / 8, c % 8);
-    end
-    return pairs;
-  endfunction
+  logic [5:0] pair_order [2][32];
+  logic       conjugate_order [2][32];
 
-  function automatic logic [31:0] build_conjugates(input int unit);
-    logic [31:0] conjugates;
-    for (int c = 0; c < 32; c++) begin
-      conjugates[c] = (4 * unit + c / 8) > (c % 8);
-    end
-    return conjugates;
-  endfunction
+  for (genvar u = 0; u < 2; u++) begin : g_order
+    for (genvar c = 0; c < 32; c++) begin : g_cycle
+      localparam int ROW = 4 * u + c / 8;
+      localparam int COLUMN = c % 8;
+      localparam logic [5:0] PAIR = pair_of(ROW, COLUMN);
 
-  localparam logic [1:0][31:0][5:0] PAIR_ORDER = {build_pairs(1), build_pairs(0)};
-  localparam logic [1:0][31:0] CONJUGATE_ORDER = {build_conjugates(1), build_conjugates(0)};
+      assign pair_order[u][c] = PAIR;
+      assign conjugate_order[u][c] = (ROW > COLUMN);
+    end
+  end
 
   // Interval counter of accepted snapshots
   logic [15:0] interval_count;
@@ -390,12 +385,12 @@ module mpt_eval
     end else begin
       issue_first <= (issue_count[2:0] == 3'd0);
       issue_last <= (issue_count[2:0] == 3'd7);
-      issue_conjugate <= {CONJUGATE_ORDER[1][issue_count], CONJUGATE_ORDER[0][issue_count]};
+      issue_conjugate <= {conjugate_order[1][issue_count], conjugate_order[0][issue_count]};
       issue_weight[0] <= {2'd0, issue_count[2:0]};
       issue_weight[1] <= {2'd0, issue_count[2:0]};
     end
-    issue_pair[0] <= PAIR_ORDER[0][issue_count];
-    issue_pair[1] <= PAIR_ORDER[1][issue_count];
+    issue_pair[0] <= pair_order[0][issue_count];
+    issue_pair[1] <= pair_order[1][issue_count];
   end
 
   assign buffer_release = issue_valid && issue_end;

@@ -44,35 +44,53 @@ module mpt_eval_capture
     if (!rst_n) begin
       busy <= 1'b0;
       reading <= 1'b0;
-      read_pair <= '0;
-      read_bank <= '0;
-      read_row <= '0;
       write_valid <= '0;
     end else if (start) begin
       busy <= 1'b1;
       reading <= 1'b1;
-      read_pair <= '0;
-      read_bank <= '0;
-      read_row <= 8'(capture_row(LANES));
     end else begin
       if (load) begin
         write_valid <= LANES'(1) << read_bank;
-        read_pair <= read_pair + 6'd1;
-        if (read_pair == 6'(PAIRS - 1)) begin
-          reading <= 1'b0;
-        end
-        if (read_bank == BANK_BITS'(LANES - 1)) begin
-          read_bank <= '0;
-          read_row <= read_row + 8'd1;
-        end else begin
-          read_bank <= read_bank + 1'b1;
-        end
       end else if (accepted) begin
         write_valid <= '0;
       end
 
+      if (load && read_pair == 6'(PAIRS - 1)) begin
+        reading <= 1'b0;
+      end
+
       if (!reading && (write_valid == '0 || accepted)) begin
         busy <= 1'b0;
+      end
+    end
+  end
+
+  // Step through the pairs in order, bank p mod L at row p div L
+  logic step_clk;
+
+  mpt_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (start || load),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pair <= '0;
+      read_bank <= '0;
+      read_row <= '0;
+    end else if (start) begin
+      read_pair <= '0;
+      read_bank <= '0;
+      read_row <= 8'(capture_row(LANES));
+    end else begin
+      read_pair <= read_pair + 6'd1;
+      if (read_bank == BANK_BITS'(LANES - 1)) begin
+        read_bank <= '0;
+        read_row <= read_row + 8'd1;
+      end else begin
+        read_bank <= read_bank + 1'b1;
       end
     end
   end

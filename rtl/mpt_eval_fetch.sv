@@ -56,6 +56,9 @@ module mpt_eval_fetch
   logic [PAIRS-1:0] slot_granted;
   logic             finish;
 
+  logic bin_clk;
+  logic state_clk;
+
   // Freeze the buffer once every entry holds data from one completed update
   assign finish = active && (&filled) && !window_open[fetch_bin];
 
@@ -63,23 +66,44 @@ module mpt_eval_fetch
     if (!rst_n) begin
       active <= 1'b0;
       complete <= 1'b0;
-      fetch_bin <= '0;
-      base_row <= '0;
-      filled <= '0;
-      issued <= '0;
     end else if (start) begin
       active <= 1'b1;
       complete <= 1'b0;
-      fetch_bin <= bin;
-      base_row <= 8'(bin) * 8'(ROWS);
+    end else if (finish) begin
+      active <= 1'b0;
+      complete <= 1'b1;
+    end
+  end
+
+  mpt_clock_gate u_bin_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk) begin
+    fetch_bin <= bin;
+    base_row <= 8'(bin) * 8'(ROWS);
+  end
+
+  // Track filled and read entries
+  mpt_clock_gate u_state_gate (
+    .clk       (clk),
+    .enable    (start || active),
+    .scan_en   (scan_en),
+    .gated_clk (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filled <= '0;
+      issued <= '0;
+    end else if (start) begin
       filled <= '0;
       issued <= '0;
     end else begin
-      if (finish) begin
-        active <= 1'b0;
-        complete <= 1'b1;
-      end
-      if (active && !finish) begin
+      if (!finish) begin
         filled <= filled | snoop_hit | return_hit;
       end
       issued <= (issued | slot_granted) & ~return_dropped;
@@ -139,19 +163,38 @@ module mpt_eval_fetch
     end
 
     // Hold a request until granted, then move to the next slot
+    logic request_load;
+    logic request_clk;
+
+    assign request_load = start || (active && !finish && (!request_valid || granted || request_filled));
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         request_valid <= 1'b0;
+      end else if (start) begin
+        request_valid <= 1'b1;
+      end else if (!active || finish) begin
+        request_valid <= 1'b0;
+      end else if (request_load) begin
+        request_valid <= candidate_found;
+      end
+    end
+
+    mpt_clock_gate u_request_gate (
+      .clk       (clk),
+      .enable    (request_load),
+      .scan_en   (scan_en),
+      .gated_clk (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+      if (!rst_n) begin
         request_slot <= '0;
         request_row <= '0;
       end else if (start) begin
-        request_valid <= 1'b1;
         request_slot <= '0;
         request_row <= 8'(bin) * 8'(ROWS);
-      end else if (!active || finish) begin
-        request_valid <= 1'b0;
-      end else if (!request_valid || granted || request_filled) begin
-        request_valid <= candidate_found;
+      end else begin
         request_slot <= candidate_slot;
         request_row <= base_row + 8'(candidate_slot);
       end

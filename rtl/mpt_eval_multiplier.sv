@@ -18,8 +18,8 @@ module mpt_eval_multiplier #(
   localparam int PRODUCT_BITS = A_BITS + B_BITS;
 
   logic signed [SLICES*SLICE_BITS-1:0] b_extended;
-  logic signed [PARTIAL_BITS-1:0]      partial_next [SLICES];
-  logic signed [PARTIAL_BITS-1:0]      partial [SLICES];
+  logic [SLICES-1:0][PARTIAL_BITS-1:0] partial_next;
+  logic [SLICES-1:0][PARTIAL_BITS-1:0] partial;
   logic signed [PRODUCT_BITS-1:0]      product_next;
   logic                                partial_clk;
   logic                                product_clk;
@@ -36,14 +36,14 @@ module mpt_eval_multiplier #(
       assign b_slice = {1'b0, b_extended[s*SLICE_BITS +: SLICE_BITS]};
     end
 
-    assign partial_next[s] = PARTIAL_BITS'(a) * PARTIAL_BITS'(b_slice);
+    assign partial_next[s] = PARTIAL_BITS'(a * b_slice);
   end
 
   // Add the weighted slice products
   always_comb begin
     product_next = '0;
     for (int s = 0; s < SLICES; s++) begin
-      product_next = product_next + (PRODUCT_BITS'(partial[s]) <<< (s * SLICE_BITS));
+      product_next = product_next + (PRODUCT_BITS'($signed(partial[s])) <<< (s * SLICE_BITS));
     end
   end
 

@@ -5,18 +5,20 @@ module mpt_recip_table (
 );
 
   // Round 2^30 / (128 + n)^2 to the nearest integer
-  function automatic logic [127:0][16:0] build_table();
-    logic [127:0][16:0] entries;
+  function automatic logic [16:0] entry_value(input int n);
     logic [63:0] square;
-    for (int n = 0; n < 128; n++) begin
-      square = 64'(128 + n) * 64'(128 + n);
-      entries[n] = 17'(((64'd1 << 31) + square) / (square << 1));
-    end
-    return entries;
+    square = 64'(128 + n) * 64'(128 + n);
+    return 17'(((64'd1 << 31) + square) / (square << 1));
   endfunction
 
-  localparam logic [127:0][16:0] TABLE = build_table();
+  logic [16:0] entries [128];
 
-  assign value = TABLE[index];
+  for (genvar n = 0; n < 128; n++) begin : g_entry
+    localparam logic [16:0] VALUE = entry_value(n);
+
+    assign entries[n] = VALUE;
+  end
+
+  assign value = entries[index];
 
 endmodule
