@@ -59,11 +59,9 @@ set_input_delay {*}$apb_clock -min 0.0 $apb_south
 set_output_delay {*}$apb_clock -max $apb_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 
-# Test pins reach both domains
+# Test pins
 set_input_delay {*}$core_clock -max $core_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$apb_clock -max $apb_budget -add_delay [get_ports {scan_en test_mode}]
-set_input_delay {*}$apb_clock -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 
 # Crossings between clk and pclk
 # Every crossing goes through a two-flop synchronizer with its payload held by

@@ -10,16 +10,22 @@ set edge_load 0.010
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period [get_ports pclk]
 
-# Hold the test pins low at sign-off. The flow leaves them free, so that shift
-# paths get their hold repair in the same runs.
+# Test pins
+# Sign-off holds them low by case analysis. The flow leaves them free, so that
+# the shift paths into the scan inputs get hold repair, and cuts the paths from
+# the pins themselves, which only change between modes.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 source constraints/mpt_common.tcl
 
 # Reset inputs
 # Both resets are asserted asynchronously and released through a synchronizer
-# in their own domain, so they are bounded like a crossing and not hold checked.
-set_max_delay -ignore_clock_latency $core_period -from [get_ports {rst_n presetn}]
+# in their own domain, so each is bounded by its own clock's period and not
+# hold checked.
+set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -5,7 +5,8 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Sum cell and macro area
 # Synthesis buffers are left out, because the floorplan step removes them
-# right after the core is drawn.
+# right after the core is drawn. A tie cell counts once for every pin that it
+# drives, because the same step gives each tied pin a tie cell of its own.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -13,6 +14,13 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match sg13g2_tie* [$master getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+        set cell_area [expr {$cell_area + $loads * $area}]
+      }
+    }
   } elseif {![string match sg13g2_buf_* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
