@@ -361,7 +361,7 @@ module mpt_eval
   logic                issue_end;
   logic [1:0][5:0]     issue_pair;
   logic [1:0]          issue_conjugate;
-  logic [1:0][4:0]     issue_weight;
+  logic [1:0][3:0]     issue_weight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -380,14 +380,14 @@ module mpt_eval
       issue_first <= (issue_count[1:0] == 2'd0);
       issue_last <= (issue_count[1:0] == 2'd3);
       issue_conjugate <= 2'b11;
-      issue_weight[0] <= {issue_count[3:2], 3'd0} + {3'd0, issue_count[1:0]};
-      issue_weight[1] <= {issue_count[3:2], 3'd4} + {3'd0, issue_count[1:0]};
+      issue_weight[0] <= {issue_count[3:2] != 2'd0, issue_count[3], issue_count[1:0]};
+      issue_weight[1] <= {issue_count[3:2] != 2'd0, issue_count[3:2] != 2'd1, issue_count[1:0]};
     end else begin
       issue_first <= (issue_count[2:0] == 3'd0);
       issue_last <= (issue_count[2:0] == 3'd7);
       issue_conjugate <= {conjugate_order[1][issue_count], conjugate_order[0][issue_count]};
-      issue_weight[0] <= {2'd0, issue_count[2:0]};
-      issue_weight[1] <= {2'd0, issue_count[2:0]};
+      issue_weight[0] <= {1'b0, issue_count[2:0]};
+      issue_weight[1] <= {1'b0, issue_count[2:0]};
     end
     issue_pair[0] <= pair_order[0][issue_count];
     issue_pair[1] <= pair_order[1][issue_count];
@@ -442,8 +442,15 @@ module mpt_eval
   for (genvar u = 0; u < 2; u++) begin : g_unit
     logic [5:0]  read_pair;
     logic [31:0] entry;
-    logic [47:0] weight_row;
+    logic [23:0] weight_choice [16];
     logic [23:0] weight;
+
+    // Offer only the weights this unit uses: ws, then its half of wa and we
+    for (genvar n = 0; n < 16; n++) begin : g_choice
+      localparam int WEIGHT = (n < 8) ? n : (n < 12) ? n + 4 * u : n + 4 + 4 * u;
+
+      assign weight_choice[n] = weight_rows[WEIGHT / 2][(WEIGHT % 2) * 24 +: 24];
+    end
 
     // Unit 0's buffer port also serves the capture, which never overlaps a Y phase
     if (u == 0) begin : g_shared
@@ -454,8 +461,7 @@ module mpt_eval
     end
 
     assign entry = pair_data[read_pair];
-    assign weight_row = weight_rows[issue_weight[u][4:1]];
-    assign weight = issue_weight[u][0] ? weight_row[47:24] : weight_row[23:0];
+    assign weight = weight_choice[issue_weight[u]];
     assign operand_valid[u] = issue_valid;
     assign a_real[u] = issue_terms ? y_chain[u][0][35:18] : 18'($signed(entry[15:0]));
     assign a_imag[u] = issue_terms ? y_chain[u][0][17:0] : 18'($signed(entry[31:16]));
