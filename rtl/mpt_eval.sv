@@ -317,6 +317,9 @@ module mpt_eval
 
   assign y_start = (issue_mode == ISSUE_IDLE) && buffer_busy && !buffer_capture && fetch_complete && weights_loaded;
   assign terms_start = (issue_mode == ISSUE_WAIT) && (sum_count == 3'd4) && !terms_valid;
+
+  // Refetch weights as the beam-term phase starts. That phase reads row k
+  // for the last time in its cycle k, and the next bin's row k arrives later.
   assign weights_release = terms_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
