@@ -21,7 +21,7 @@ module mpt_cov_bank (
   logic        capture_clk;
   logic [31:0] macro_read_data;
 
-  // macro, port A reads and port B writes
+  // macro
   RM_IHPSG13_2P_256x32_c2_bm_bist u_ram (
     .A_CLK       (clk),
     .A_MEN       (read_valid && !scan_en),
@@ -61,7 +61,7 @@ module mpt_cov_bank (
     .B_BIST_BM   (32'd0)
   );
 
-  // capture in the cycle after a read
+  // capture enable
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
@@ -77,8 +77,8 @@ module mpt_cov_bank (
     .gated_clk (capture_clk)
   );
 
-  // The macro output has only about 1.4 ns of slack at the slow corner, so
-  // it must reach this register with no logic in between.
+  // Keep the macro output straight into this register, since the access
+  // leaves only about 1.4 ns at the slow corner.
   always_ff @(posedge capture_clk) begin
     read_data <= macro_read_data;
   end

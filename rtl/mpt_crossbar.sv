@@ -82,11 +82,11 @@ module mpt_crossbar
   logic [RETURN_DELAY:1]            host_pending;
   logic [RETURN_DELAY:1][2:0]       host_pending_bank;
 
-  // Rows at and above the used rows belong to other memories' clear, so the
-  // banks ignore them.
+  // Clear rows past the banks' used rows belong to the weight memory, so the
+  // banks skip them.
   assign clear_valid = clear_write_valid && (clear_write_row < 8'(bank_used_rows(LANES)));
 
-  // lane write of each bank, at most one by the schedule
+  // lane write of each bank
   always_comb begin
     for (int bank = 0; bank < LANES; bank++) begin
       write_lane_hit[bank] = 1'b0;
@@ -102,7 +102,7 @@ module mpt_crossbar
     end
   end
 
-  // write select, lanes then capture copy then clear
+  // write select
   always_comb begin
     for (int bank = 0; bank < LANES; bank++) begin
       next_write_valid[bank] = write_lane_hit[bank] || capture_write_valid[bank] || clear_valid;
@@ -121,7 +121,7 @@ module mpt_crossbar
 
   assign capture_write_ready = ~write_lane_hit;
 
-  // lane read of each bank, at most one by the schedule
+  // lane read of each bank
   always_comb begin
     for (int bank = 0; bank < LANES; bank++) begin
       read_lane_hit[bank] = 1'b0;
@@ -135,7 +135,9 @@ module mpt_crossbar
     end
   end
 
-  // read arbiter, lanes first, then evaluation and host in turn
+  // read arbiter
+  // A read of the row that port B writes in the next cycle waits one cycle,
+  // because the macro has no same-row conflict handling.
   always_comb begin
     for (int bank = 0; bank < LANES; bank++) begin
       eval_clear[bank] = !(next_write_valid[bank] && (next_write_row[bank] == eval_read_row[bank]));
@@ -218,7 +220,7 @@ module mpt_crossbar
     assign bank_write_data[bank] = write_data;
   end
 
-  // return pulses, three cycles after the grant
+  // return pulses
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       eval_pending <= '0;

@@ -33,7 +33,7 @@ module mpt_lane #(
     return value[24] ? 16'h8000 : 16'h7fff;
   endfunction
 
-  // shift a difference right with round half to even, as {quotient, round up}
+  // round half to even, as {quotient, round up}
   function automatic logic [17:0] round_shift(input logic [16:0] difference, input logic [3:0] shift);
     logic [16:0] quotient;
     logic [16:0] half;
@@ -48,7 +48,7 @@ module mpt_lane #(
     return {quotient, guard && (sticky || quotient[0])};
   endfunction
 
-  // add the rounded step to an entry part and saturate
+  // add the step and saturate
   function automatic logic [15:0] accumulate(input logic [15:0] entry, input logic [17:0] step);
     logic [17:0] total;
     total = {entry[15], entry[15], entry} + {step[17], step[17:1]} + 18'(step[0]);
@@ -65,23 +65,26 @@ module mpt_lane #(
   logic [6:1][2:0] stage_bank;
   logic [6:1][7:0] stage_row;
   logic [4:1][3:0] stage_forget_shift;
-  logic [2:1][2:0] stage_product_shift;
+  logic [3:1][2:0] stage_product_shift;
 
+  logic [19:0]        sample_i;
+  logic [19:0]        sample_j;
   logic signed [9:0]  sample_i_real;
   logic signed [9:0]  sample_i_imag;
-  logic signed [9:0]  sample_j_real;
-  logic signed [9:0]  sample_j_imag;
-  logic signed [19:0] product_real_real;
-  logic signed [19:0] product_imag_imag;
-  logic signed [19:0] product_imag_real;
-  logic signed [19:0] product_real_imag;
+  logic signed [5:0]  sample_j_real_low;
+  logic signed [5:0]  sample_j_imag_low;
+  logic signed [4:0]  sample_j_real_high;
+  logic signed [4:0]  sample_j_imag_high;
+  logic signed [15:0] partial_real_low;
+  logic signed [15:0] partial_real_high;
+  logic signed [15:0] partial_imag_low;
+  logic signed [15:0] partial_imag_high;
   logic signed [20:0] sum_real;
   logic signed [20:0] sum_imag;
   logic signed [24:0] scaled_real;
   logic signed [24:0] scaled_imag;
   logic [31:0]        scaled_entry;
   logic [31:0]        product_entry;
-  logic [31:0]        aligned_entry;
   logic [LANES-1:0]   read_select;
   logic [31:0]        read_word;
   logic [31:0]        old_entry;
@@ -91,7 +94,7 @@ module mpt_lane #(
   logic [17:0]        step_real;
   logic [17:0]        step_imag;
 
-  // stage valid bits, one per cycle after the issue
+  // stage valid bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -100,6 +103,7 @@ module mpt_lane #(
     end
   end
 
+  // gate each stage on the valid before it
   assign stage_enable = {stage_valid[5:1], issue_valid};
 
   for (genvar stage = 1; stage <= 6; stage++) begin : g_stage_gate
@@ -111,51 +115,58 @@ module mpt_lane #(
     );
   end
 
-  // stage 1, element products
-  assign sample_i_real = $signed(issue_sample_i[9:0]);
-  assign sample_i_imag = $signed(issue_sample_i[19:10]);
-  assign sample_j_real = $signed(issue_sample_j[9:0]);
-  assign sample_j_imag = $signed(issue_sample_j[19:10]);
-
+  // take the pair from the issue register
   always_ff @(posedge stage_clk[1]) begin
-    product_real_real <= sample_i_real * sample_j_real;
-    product_imag_imag <= sample_i_imag * sample_j_imag;
-    product_imag_real <= sample_i_imag * sample_j_real;
-    product_real_imag <= sample_i_real * sample_j_imag;
+    sample_i <= issue_sample_i;
+    sample_j <= issue_sample_j;
     stage_bank[1] <= issue_bank;
     stage_row[1] <= issue_row;
     stage_forget_shift[1] <= issue_forget_shift;
     stage_product_shift[1] <= issue_product_shift;
   end
 
-  // stage 2, x_i conj(x_j) in units of 2^-18
+  // form partial products
+  // Each product is split on x_j into 5-bit halves, which keeps the multiply
+  // within one cycle at the slow corner.
+  assign sample_i_real = $signed(sample_i[9:0]);
+  assign sample_i_imag = $signed(sample_i[19:10]);
+  assign sample_j_real_low = $signed({1'b0, sample_j[4:0]});
+  assign sample_j_real_high = $signed(sample_j[9:5]);
+  assign sample_j_imag_low = $signed({1'b0, sample_j[14:10]});
+  assign sample_j_imag_high = $signed(sample_j[19:15]);
+
   always_ff @(posedge stage_clk[2]) begin
-    sum_real <= product_real_real + product_imag_imag;
-    sum_imag <= product_imag_real - product_real_imag;
+    partial_real_low <= sample_i_real * sample_j_real_low + sample_i_imag * sample_j_imag_low;
+    partial_real_high <= sample_i_real * sample_j_real_high + sample_i_imag * sample_j_imag_high;
+    partial_imag_low <= sample_i_imag * sample_j_real_low - sample_i_real * sample_j_imag_low;
+    partial_imag_high <= sample_i_imag * sample_j_real_high - sample_i_real * sample_j_imag_high;
     stage_bank[2] <= stage_bank[1];
     stage_row[2] <= stage_row[1];
     stage_forget_shift[2] <= stage_forget_shift[1];
     stage_product_shift[2] <= stage_product_shift[1];
   end
 
-  // stage 3, product in Q1.15 and the read select
-  // The sums are shifted left by 7 and then right by 10 - PRODUCT_SHIFT, so
-  // that one arithmetic shift gives (p << PRODUCT_SHIFT) >>> 3 exactly.
-  assign scaled_real = 25'($signed({sum_real, 7'd0}) >>> (4'd10 - 4'(stage_product_shift[2])));
-  assign scaled_imag = 25'($signed({sum_imag, 7'd0}) >>> (4'd10 - 4'(stage_product_shift[2])));
-  assign scaled_entry = {clamp_product(scaled_imag), clamp_product(scaled_real)};
-
+  // add the halves
   always_ff @(posedge stage_clk[3]) begin
-    product_entry <= scaled_entry;
+    sum_real <= 21'(partial_real_low) + (21'(partial_real_high) <<< 5);
+    sum_imag <= 21'(partial_imag_low) + (21'(partial_imag_high) <<< 5);
     for (int bank = 0; bank < LANES; bank++) begin
       read_select[bank] <= (stage_bank[2] == 3'(bank));
     end
     stage_bank[3] <= stage_bank[2];
     stage_row[3] <= stage_row[2];
     stage_forget_shift[3] <= stage_forget_shift[2];
+    stage_product_shift[3] <= stage_product_shift[2];
   end
 
-  // stage 4, old entry from the bank capture register
+  // scale the product to Q1.15
+  // Shifting left by 7 and then right by 10 - PRODUCT_SHIFT gives
+  // (p << PRODUCT_SHIFT) >>> 3 exactly in one arithmetic shift.
+  assign scaled_real = 25'($signed({sum_real, 7'd0}) >>> (4'd10 - 4'(stage_product_shift[3])));
+  assign scaled_imag = 25'($signed({sum_imag, 7'd0}) >>> (4'd10 - 4'(stage_product_shift[3])));
+  assign scaled_entry = {clamp_product(scaled_imag), clamp_product(scaled_real)};
+
+  // select the old entry
   always_comb begin
     read_word = '0;
     for (int bank = 0; bank < LANES; bank++) begin
@@ -164,16 +175,16 @@ module mpt_lane #(
   end
 
   always_ff @(posedge stage_clk[4]) begin
-    aligned_entry <= product_entry;
+    product_entry <= scaled_entry;
     old_entry <= read_word;
     stage_bank[4] <= stage_bank[3];
     stage_row[4] <= stage_row[3];
     stage_forget_shift[4] <= stage_forget_shift[3];
   end
 
-  // stage 5, difference shifted by FORGET_SHIFT
-  assign difference_real = {aligned_entry[15], aligned_entry[15:0]} - {old_entry[15], old_entry[15:0]};
-  assign difference_imag = {aligned_entry[31], aligned_entry[31:16]} - {old_entry[31], old_entry[31:16]};
+  // round the difference
+  assign difference_real = {product_entry[15], product_entry[15:0]} - {old_entry[15], old_entry[15:0]};
+  assign difference_imag = {product_entry[31], product_entry[31:16]} - {old_entry[31], old_entry[31:16]};
 
   always_ff @(posedge stage_clk[5]) begin
     step_real <= round_shift(difference_real, stage_forget_shift[4]);
@@ -183,7 +194,7 @@ module mpt_lane #(
     stage_row[5] <= stage_row[4];
   end
 
-  // stage 6, updated entry
+  // add and saturate
   always_ff @(posedge stage_clk[6]) begin
     write_data <= {accumulate(kept_entry[31:16], step_imag), accumulate(kept_entry[15:0], step_real)};
     stage_bank[6] <= stage_bank[5];

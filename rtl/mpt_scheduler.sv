@@ -42,46 +42,55 @@ module mpt_scheduler
     return 3'((PAIRS - bank + LANES - 1) / LANES);
   endfunction
 
-  // elements {i, j} of pair p = 8i - i(i-1)/2 + (j - i)
-  function automatic logic [5:0] element_pair(input logic [5:0] pair);
-    logic [5:0] result;
+  // element selects of a pair, j high and i low
+  function automatic logic [15:0] pair_selects(input int pair);
+    logic [15:0] result;
     result = '0;
     for (int i = 0; i < ELEMENTS; i++) begin
       for (int j = i; j < ELEMENTS; j++) begin
-        if (pair == 6'(8 * i - i * (i - 1) / 2 + j - i)) begin
-          result = {3'(i), 3'(j)};
+        if (pair == 8 * i - i * (i - 1) / 2 + j - i) begin
+          result[8 + j] = 1'b1;
+          result[i] = 1'b1;
         end
       end
     end
     return result;
   endfunction
 
-  logic                         pop;
-  logic                         held_clk;
-  logic [7:0][19:0]             held_sample;
-  logic [7:0]                   held_row_base;
-  logic [3:0]                   held_bin;
-  logic [3:0]                   held_forget_shift;
-  logic [2:0]                   held_product_shift;
+  logic                          pop;
+  logic                          held_clk;
+  logic [7:0][19:0]              held_sample;
+  logic [3:0]                    held_bin;
+  logic [3:0]                    held_forget_shift;
+  logic [2:0]                    held_product_shift;
 
-  logic                         active;
-  logic [2:0]                   slot;
-  logic                         spaced;
-  logic [LANES-1:0][2:0]        rank;
-  logic [LANES-1:0][2:0]        lane_bank;
-  logic [LANES-1:0][2:0]        next_index;
-  logic [LANES-1:0]             served;
-  logic [LANES-1:0]             remaining;
-  logic [LANES-1:0]             emptied;
-  logic                         finishing;
+  logic                          active;
+  logic [2:0]                    slot;
+  logic                          spaced;
+  logic [LANES-1:0][2:0]         rank;
+  logic [LANES-1:0][LANES-1:0]   lane_bank;
+  logic [LANES-1:0]              served;
+  logic [LANES-1:0]              remaining;
+  logic [LANES-1:0]              advance;
+  logic [LANES-1:0]              emptied;
+  logic                          finishing;
 
-  logic [LANES-1:0]             lane_issue;
-  logic [LANES-1:0][2:0]        lane_index;
-  logic [LANES-1:0][5:0]        lane_pair;
-  logic [LANES-1:0]             issue_clk;
+  logic [LANES-1:0][2:0]         bank_index;
+  logic [LANES-1:0][7:0]         bank_row;
+  logic [LANES-1:0][15:0]        bank_selects;
+  logic [LANES-1:0][15:0]        next_selects;
+  logic [LANES-1:0]              bank_clk;
 
-  logic [WRITE_DELAY:0]         first_tag;
-  logic [WRITE_DELAY:0]         last_tag;
+  logic [LANES-1:0]              lane_issue;
+  logic [LANES-1:0][2:0]         lane_bank_number;
+  logic [LANES-1:0][7:0]         lane_row;
+  logic [LANES-1:0][15:0]        lane_selects;
+  logic [LANES-1:0][19:0]        lane_sample_i;
+  logic [LANES-1:0][19:0]        lane_sample_j;
+  logic [LANES-1:0]              issue_clk;
+
+  logic [WRITE_DELAY:0]          first_tag;
+  logic [WRITE_DELAY:0]          last_tag;
 
   // snapshot register
   assign spaced = (slot == 3'(SPACING - 1));
@@ -97,7 +106,6 @@ module mpt_scheduler
 
   always_ff @(posedge held_clk) begin
     held_sample <= snapshot_data;
-    held_row_base <= 8'(snapshot_bin) * 8'(ROWS);
     held_bin <= snapshot_bin;
     held_forget_shift <= snapshot_forget_shift;
     held_product_shift <= snapshot_product_shift;
@@ -118,27 +126,30 @@ module mpt_scheduler
     for (int bank = 0; bank < LANES; bank++) begin
       served[bank] = 1'b0;
       for (int lane = 0; lane < LANES; lane++) begin
-        served[bank] = served[bank] || (lane_enable[lane] && (lane_bank[lane] == 3'(bank)));
+        served[bank] = served[bank] || (lane_enable[lane] && lane_bank[lane][bank]);
       end
-      remaining[bank] = (next_index[bank] != pair_count(bank));
-      emptied[bank] = !remaining[bank] || (served[bank] && (next_index[bank] == pair_count(bank) - 3'd1));
+      remaining[bank] = (bank_index[bank] != pair_count(bank));
+      advance[bank] = active && served[bank] && remaining[bank];
+      emptied[bank] = !remaining[bank] || (served[bank] && (bank_index[bank] == pair_count(bank) - 3'd1));
     end
   end
 
   assign finishing = &emptied;
 
-  // slot counter, rotation and per-bank progress
+  // slots, rotation and bank progress
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       slot <= 3'(SPACING - 1);
       lane_bank <= '0;
-      next_index <= '0;
+      bank_index <= '0;
     end else if (pop) begin
       active <= 1'b1;
       slot <= 3'd0;
-      lane_bank <= rank;
-      next_index <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_bank[lane] <= LANES'(1) << rank[lane];
+      end
+      bank_index <= '0;
     end else begin
       if (finishing) begin
         active <= 1'b0;
@@ -148,29 +159,78 @@ module mpt_scheduler
       end
       if (active) begin
         for (int lane = 0; lane < LANES; lane++) begin
-          lane_bank[lane] <= (lane_bank[lane] == 3'(LANES - 1)) ? 3'd0 : lane_bank[lane] + 3'd1;
+          lane_bank[lane] <= {lane_bank[lane][LANES-2:0], lane_bank[lane][LANES-1]};
         end
-        for (int bank = 0; bank < LANES; bank++) begin
-          if (served[bank] && remaining[bank]) begin
-            next_index[bank] <= next_index[bank] + 3'd1;
-          end
+      end
+      for (int bank = 0; bank < LANES; bank++) begin
+        if (advance[bank]) begin
+          bank_index[bank] <= bank_index[bank] + 3'd1;
         end
       end
     end
   end
 
+  // next pair of each bank
+  always_comb begin
+    for (int bank = 0; bank < LANES; bank++) begin
+      next_selects[bank] = '0;
+      for (int index = 1; index < ROWS; index++) begin
+        if (bank_index[bank] == 3'(index - 1)) begin
+          next_selects[bank] = pair_selects(bank + LANES * index);
+        end
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < LANES; bank++) begin : g_bank
+    mpt_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable    (pop || advance[bank]),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk[bank])
+    );
+
+    logic [7:0]  row;
+    logic [15:0] selects;
+
+    always_ff @(posedge bank_clk[bank]) begin
+      if (pop) begin
+        row <= 8'(snapshot_bin) * 8'(ROWS);
+        selects <= pair_selects(bank);
+      end else begin
+        row <= row + 8'd1;
+        selects <= next_selects[bank];
+      end
+    end
+
+    assign bank_row[bank] = row;
+    assign bank_selects[bank] = selects;
+  end
+
   // pair of each enabled lane
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_index[lane] = '0;
-      lane_issue[lane] = 1'b0;
+      lane_issue[lane] = active && lane_enable[lane] && |(lane_bank[lane] & remaining);
+      lane_bank_number[lane] = '0;
+      lane_row[lane] = '0;
+      lane_selects[lane] = '0;
       for (int bank = 0; bank < LANES; bank++) begin
-        if (lane_bank[lane] == 3'(bank)) begin
-          lane_index[lane] = next_index[bank];
-          lane_issue[lane] = active && lane_enable[lane] && remaining[bank];
+        if (lane_bank[lane][bank]) begin
+          lane_bank_number[lane] = lane_bank_number[lane] | 3'(bank);
+          lane_row[lane] = lane_row[lane] | bank_row[bank];
+          lane_selects[lane] = lane_selects[lane] | bank_selects[bank];
         end
       end
-      lane_pair[lane] = element_pair(6'(lane_bank[lane]) + 6'(LANES) * 6'(lane_index[lane]));
+      lane_sample_i[lane] = '0;
+      lane_sample_j[lane] = '0;
+      for (int element = 0; element < ELEMENTS; element++) begin
+        if (lane_selects[lane][element]) begin
+          lane_sample_i[lane] = lane_sample_i[lane] | held_sample[element];
+        end
+        if (lane_selects[lane][8 + element]) begin
+          lane_sample_j[lane] = lane_sample_j[lane] | held_sample[element];
+        end
+      end
     end
   end
 
@@ -199,10 +259,10 @@ module mpt_scheduler
     logic [2:0]  product_shift;
 
     always_ff @(posedge issue_clk[lane]) begin
-      bank <= lane_bank[lane];
-      row <= held_row_base + 8'(lane_index[lane]);
-      sample_i <= held_sample[lane_pair[lane][5:3]];
-      sample_j <= held_sample[lane_pair[lane][2:0]];
+      bank <= lane_bank_number[lane];
+      row <= lane_row[lane];
+      sample_i <= lane_sample_i[lane];
+      sample_j <= lane_sample_j[lane];
       forget_shift <= held_forget_shift;
       product_shift <= held_product_shift;
     end
@@ -215,7 +275,7 @@ module mpt_scheduler
     assign issue_product_shift[lane] = product_shift;
   end
 
-  // first and last write tags, delayed to the band write registers
+  // delay the write tags
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_tag <= '0;
@@ -241,7 +301,7 @@ module mpt_scheduler
     end
   end
 
-  // idle when no snapshot is held and no pair is left before its write
+  // idle flag
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_idle <= 1'b1;
