@@ -75,10 +75,14 @@ module mpt_lane #(
   logic signed [5:0]  sample_j_imag_low;
   logic signed [4:0]  sample_j_real_high;
   logic signed [4:0]  sample_j_imag_high;
-  logic signed [15:0] partial_real_low;
-  logic signed [15:0] partial_real_high;
-  logic signed [15:0] partial_imag_low;
-  logic signed [15:0] partial_imag_high;
+  logic signed [14:0] product_real_real_low;
+  logic signed [14:0] product_imag_imag_low;
+  logic signed [14:0] product_imag_real_low;
+  logic signed [14:0] product_real_imag_low;
+  logic signed [14:0] product_real_real_high;
+  logic signed [14:0] product_imag_imag_high;
+  logic signed [14:0] product_imag_real_high;
+  logic signed [14:0] product_real_imag_high;
   logic signed [20:0] sum_real;
   logic signed [20:0] sum_imag;
   logic signed [24:0] scaled_real;
@@ -126,8 +130,8 @@ module mpt_lane #(
   end
 
   // form partial products
-  // Each product is split on x_j into 5-bit halves, which keeps the multiply
-  // within one cycle at the slow corner.
+  // Each product is split on x_j into 5-bit halves and summed in the next
+  // stage, which keeps every multiply and adder tree well inside one cycle.
   assign sample_i_real = $signed(sample_i[9:0]);
   assign sample_i_imag = $signed(sample_i[19:10]);
   assign sample_j_real_low = $signed({1'b0, sample_j[4:0]});
@@ -136,20 +140,24 @@ module mpt_lane #(
   assign sample_j_imag_high = $signed(sample_j[19:15]);
 
   always_ff @(posedge stage_clk[2]) begin
-    partial_real_low <= sample_i_real * sample_j_real_low + sample_i_imag * sample_j_imag_low;
-    partial_real_high <= sample_i_real * sample_j_real_high + sample_i_imag * sample_j_imag_high;
-    partial_imag_low <= sample_i_imag * sample_j_real_low - sample_i_real * sample_j_imag_low;
-    partial_imag_high <= sample_i_imag * sample_j_real_high - sample_i_real * sample_j_imag_high;
+    product_real_real_low <= 15'(sample_i_real * sample_j_real_low);
+    product_imag_imag_low <= 15'(sample_i_imag * sample_j_imag_low);
+    product_imag_real_low <= 15'(sample_i_imag * sample_j_real_low);
+    product_real_imag_low <= 15'(sample_i_real * sample_j_imag_low);
+    product_real_real_high <= 15'(sample_i_real * sample_j_real_high);
+    product_imag_imag_high <= 15'(sample_i_imag * sample_j_imag_high);
+    product_imag_real_high <= 15'(sample_i_imag * sample_j_real_high);
+    product_real_imag_high <= 15'(sample_i_real * sample_j_imag_high);
     stage_bank[2] <= stage_bank[1];
     stage_row[2] <= stage_row[1];
     stage_forget_shift[2] <= stage_forget_shift[1];
     stage_product_shift[2] <= stage_product_shift[1];
   end
 
-  // add the halves
+  // sum the partial products
   always_ff @(posedge stage_clk[3]) begin
-    sum_real <= 21'(partial_real_low) + (21'(partial_real_high) <<< 5);
-    sum_imag <= 21'(partial_imag_low) + (21'(partial_imag_high) <<< 5);
+    sum_real <= 21'(product_real_real_low) + 21'(product_imag_imag_low) + ((21'(product_real_real_high) + 21'(product_imag_imag_high)) <<< 5);
+    sum_imag <= 21'(product_imag_real_low) - 21'(product_real_imag_low) + ((21'(product_imag_real_high) - 21'(product_real_imag_high)) <<< 5);
     for (int bank = 0; bank < LANES; bank++) begin
       read_select[bank] <= (stage_bank[2] == 3'(bank));
     end
