@@ -289,10 +289,9 @@ module mpt_scheduler
   assign update_write_first = first_tag[WRITE_DELAY];
   assign update_write_last = last_tag[WRITE_DELAY];
 
-  // The write bin is taken from the snapshot register one cycle before the
-  // first write. The next pop comes no earlier than that cycle, so the
-  // register still holds this snapshot, and the bin stays valid until the
-  // next snapshot's first write, which follows this one's last.
+  // Take the write bin from the snapshot register one cycle before the first
+  // write, the last cycle before the next pop can replace it. It then holds
+  // until the next snapshot's first write, which follows this one's last.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_write_bin <= '0;
