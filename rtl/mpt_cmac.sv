@@ -17,25 +17,25 @@ module mpt_cmac (
 );
 
   // Control pipeline
-  logic [3:0] stage_valid;
-  logic [3:0] stage_first;
-  logic [3:0] stage_last;
-  logic [3:0] stage_conjugate;
+  logic [4:0] stage_valid;
+  logic [4:0] stage_first;
+  logic [4:0] stage_last;
+  logic [4:0] stage_conjugate;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       sum_valid <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[2:0], operand_valid};
-      sum_valid <= stage_valid[3] & stage_last[3];
+      stage_valid <= {stage_valid[3:0], operand_valid};
+      sum_valid <= stage_valid[4] & stage_last[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_first <= {stage_first[2:0], operand_first};
-    stage_last <= {stage_last[2:0], operand_last};
-    stage_conjugate <= {stage_conjugate[2:0], operand_conjugate};
+    stage_first <= {stage_first[3:0], operand_first};
+    stage_last <= {stage_last[3:0], operand_last};
+    stage_conjugate <= {stage_conjugate[3:0], operand_conjugate};
   end
 
   // Operand registers
@@ -135,29 +135,38 @@ module mpt_cmac (
     .product        (k3)
   );
 
-  // Combine and accumulate
+  // Combine the three products
   logic signed [31:0] term_real;
   logic signed [31:0] term_imag;
+  logic               term_clk;
   logic               sum_clk;
 
-  always_comb begin
-    if (stage_conjugate[3]) begin
-      term_real = 32'(k1) + 32'(k3);
-    end else begin
-      term_real = 32'(k1) - 32'(k3);
-    end
-    term_imag = 32'(k1) + 32'(k2);
-  end
-
-  mpt_clock_gate u_sum_gate (
+  mpt_clock_gate u_term_gate (
     .clk       (clk),
     .enable    (stage_valid[3]),
+    .scan_en   (scan_en),
+    .gated_clk (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    if (stage_conjugate[3]) begin
+      term_real <= 32'(k1) + 32'(k3);
+    end else begin
+      term_real <= 32'(k1) - 32'(k3);
+    end
+    term_imag <= 32'(k1) + 32'(k2);
+  end
+
+  // Accumulate
+  mpt_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (stage_valid[4]),
     .scan_en   (scan_en),
     .gated_clk (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    if (stage_first[3]) begin
+    if (stage_first[4]) begin
       sum_real <= 36'(term_real);
       sum_imag <= term_imag;
     end else begin

@@ -491,6 +491,8 @@ module mpt_eval
 
   // Beam terms P, A and E from the two partial sums
   logic signed [35:0] term_sum;
+  logic [2:0]         term_load;
+  logic               term_clk;
   logic signed [35:0] power;
   logic signed [35:0] azimuth;
   logic signed [35:0] elevation;
@@ -498,11 +500,10 @@ module mpt_eval
   logic               azimuth_clk;
   logic               elevation_clk;
 
-  assign term_sum = sum_real[0] + sum_real[1];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_count <= '0;
+      term_load <= '0;
       terms_valid <= 1'b0;
     end else begin
       if (sum_valid[0]) begin
@@ -513,7 +514,11 @@ module mpt_eval
         end
       end
 
-      if (sum_valid[0] && sum_count == 3'd6) begin
+      term_load[0] <= sum_valid[0] && (sum_count == 3'd4);
+      term_load[1] <= sum_valid[0] && (sum_count == 3'd5);
+      term_load[2] <= sum_valid[0] && (sum_count == 3'd6);
+
+      if (term_load[2]) begin
         terms_valid <= 1'b1;
       end else if (normalizer_start) begin
         terms_valid <= 1'b0;
@@ -521,23 +526,35 @@ module mpt_eval
     end
   end
 
+  // Add the two units' sums a cycle ahead of the term registers
+  mpt_clock_gate u_term_gate (
+    .clk       (clk),
+    .enable    (sum_valid[0] && (sum_count >= 3'd4)),
+    .scan_en   (scan_en),
+    .gated_clk (term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term_sum <= sum_real[0] + sum_real[1];
+  end
+
   mpt_clock_gate u_power_gate (
     .clk       (clk),
-    .enable    (sum_valid[0] && sum_count == 3'd4),
+    .enable    (term_load[0]),
     .scan_en   (scan_en),
     .gated_clk (power_clk)
   );
 
   mpt_clock_gate u_azimuth_gate (
     .clk       (clk),
-    .enable    (sum_valid[0] && sum_count == 3'd5),
+    .enable    (term_load[1]),
     .scan_en   (scan_en),
     .gated_clk (azimuth_clk)
   );
 
   mpt_clock_gate u_elevation_gate (
     .clk       (clk),
-    .enable    (sum_valid[0] && sum_count == 3'd6),
+    .enable    (term_load[2]),
     .scan_en   (scan_en),
     .gated_clk (elevation_clk)
   );
