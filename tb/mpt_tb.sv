@@ -886,6 +886,9 @@ module mpt_tb;
       end
     end
     tb_ready = 1'b1;
+    if (status != 32'h41) begin
+      fail($sformatf("STATUS reads %08h when READY rises", status));
+    end
 
     // accept the first access after READY
     begin
@@ -895,6 +898,7 @@ module mpt_tb;
         fail($sformatf("weight memory not cleared, reads %08h", data));
       end
     end
+    expect_register(ADDR_WEIGHT_COMMIT, 32'h0, "WEIGHT_COMMIT after reset");
     $display("[%0d] READY, %0d memory reads refused before it", cycle, refusals);
   endtask
 
