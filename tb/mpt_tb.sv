@@ -1282,7 +1282,6 @@ module mpt_tb;
     logic [31:0] data;
     logic [31:0] status;
     bit error;
-    int refusals;
 
     watchdog_cycles = 12000;
     bring_up();
@@ -1784,7 +1783,7 @@ module mpt_tb;
 
   task automatic run_chain();
     logic [31:0] status;
-    int alternations;
+    int waited;
 
     watchdog_cycles = 20000;
     bring_up();
@@ -1834,11 +1833,11 @@ module mpt_tb;
     // release and check the turns
     source_log.delete();
     ready_mode = 0;
-    alternations = 0;
+    waited = 0;
     while (source_log.size() < 20) begin
       @(negedge clk);
-      alternations++;
-      if (alternations > 200) begin
+      waited++;
+      if (waited > 200) begin
         fail("queue did not drain after err_out_ready rose");
       end
     end
