@@ -175,8 +175,10 @@ errors and the power field are zero. Otherwise:
    is ``Rc = (D * T[Y[14:8]]) >> 15``, about 2^16 / Y.
 4. Each difference term is scaled by the same shift,
    ``An = sat((A << (34 - k)) >>> 19, 17)``, and likewise En.
-5. The errors are ``az = sat((An * Rc) >>> 5, 12)`` and
-   ``el = sat((En * Rc) >>> 5, 12)``, that is A/P and E/P in Q1.11.
+5. The errors are ``az = sat((An * Rc) >>> 20, 12)`` and
+   ``el = sat((En * Rc) >>> 20, 12)``, that is A/P and E/P in Q1.11.
+   Because An is A scaled by the same power of two as Y and Rc is about
+   2^31 / Y, the product ``An * Rc`` is A/P in units of 2^-31.
 
 The status bit *error saturated* is set when either saturation in step 4 or
 step 5 clamps. The power field is ``min(k, 31)`` in its exponent and
