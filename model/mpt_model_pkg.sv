@@ -6,9 +6,9 @@ package mpt_model_pkg;
   localparam int LOCAL_BINS = 16;
   localparam int WEIGHTS = 24;
 
-  // The error scaling is written as (An * Rc) >>> 5. Keep it in one place,
-  // because An * Rc carries A/P in units of 2^-31.
-  localparam int ERROR_SHIFT = 5;
+  // An * Rc carries A/P in units of 2^-31, so a shift of 20 leaves the
+  // errors in Q1.11.
+  localparam int ERROR_SHIFT = 20;
 
   typedef logic [PAIRS*32-1:0] cov_t;
   typedef logic [WEIGHTS*24-1:0] weights_t;

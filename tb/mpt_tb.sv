@@ -1007,15 +1007,38 @@ module mpt_tb;
     fields = normalize(-5, 5, 5);
     expect_value("negative power flag", fields.power_not_positive, 1);
     fields = normalize(64'sd1 <<< 20, -32, 0);
-    expect_value("az at P = 2^20, A = -32", $signed(fields.azimuth), -2048);
+    expect_value("az at P = 2^20, A = -32", $signed(fields.azimuth), -1);
     expect_value("saturation at P = 2^20, A = -32", fields.error_saturated, 0);
     expect_value("exponent at P = 2^20", fields.exponent, 20);
     expect_value("mantissa at P = 2^20", fields.mantissa, 0);
+    fields = normalize(64'sd1 <<< 20, 64'sd1 <<< 19, -(64'sd3 <<< 18));
+    expect_value("az at P = 2^20, A = P / 2", $signed(fields.azimuth), 1024);
+    expect_value("el at P = 2^20, E = -3P / 4", $signed(fields.elevation), -1536);
+    expect_value("saturation at P = 2^20, A = P / 2", fields.error_saturated, 0);
     fields = normalize(64'sd3 <<< 20, -192, 0);
     expect_value("exponent at P = 3 * 2^20", fields.exponent, 21);
     expect_value("mantissa at P = 3 * 2^20", fields.mantissa, 512);
-    expect_value("az at P = 3 * 2^20, A = -192", $signed(fields.azimuth), -2048);
-    expect_value("saturation at P = 3 * 2^20, A = -192", fields.error_saturated, 1);
+    expect_value("az at P = 3 * 2^20, A = -192", $signed(fields.azimuth), -1);
+    expect_value("saturation at P = 3 * 2^20, A = -192", fields.error_saturated, 0);
+    fields = normalize(64'sd3 <<< 20, 64'sd1 <<< 20, -(64'sd1 <<< 20));
+    expect_value("az at P = 3 * 2^20, A = P / 3", $signed(fields.azimuth), 682);
+    expect_value("el at P = 3 * 2^20, E = -P / 3", $signed(fields.elevation), -683);
+
+    // reciprocal from T[116] with a nonzero low mantissa byte
+    fields = normalize(1000000, 250000, -250000);
+    expect_value("exponent at P = 1000000", fields.exponent, 19);
+    expect_value("mantissa at P = 1000000", fields.mantissa, 929);
+    expect_value("az at P = 1000000, A = P / 4", $signed(fields.azimuth), 511);
+    expect_value("el at P = 1000000, E = -P / 4", $signed(fields.elevation), -512);
+    expect_value("saturation at P = 1000000", fields.error_saturated, 0);
+
+    // saturation in each step
+    fields = normalize(64'sd1 <<< 20, 64'sd3 <<< 19, 0);
+    expect_value("az at P = 2^20, A = 3P / 2", $signed(fields.azimuth), 2047);
+    expect_value("saturation at P = 2^20, A = 3P / 2", fields.error_saturated, 1);
+    fields = normalize(64'sd1 <<< 20, 0, -(64'sd1 <<< 20));
+    expect_value("el at P = 2^20, E = -P", $signed(fields.elevation), -2048);
+    expect_value("saturation at P = 2^20, E = -P", fields.error_saturated, 0);
     fields = normalize(64'sd1 <<< 20, 64'sd1 <<< 25, 0);
     expect_value("az with An clamped", $signed(fields.azimuth), 2047);
     expect_value("saturation with An clamped", fields.error_saturated, 1);
@@ -1033,7 +1056,7 @@ module mpt_tb;
     weights[11:0] = 12'd1024;
     weights[24*8 +: 12] = 12'hFFF;
     expect_value("error word of bin 3", error_word(cov, weights, 3, 5),
-                 {7'd29, 1'b0, 1'b1, 12'h800, 12'h000, 5'd20, 10'd0});
+                 {7'd29, 1'b0, 1'b0, 12'hFFE, 12'h000, 5'd20, 10'd0});
 
     $display("model self-check passed");
   endtask
