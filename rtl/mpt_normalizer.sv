@@ -236,18 +236,18 @@ module mpt_normalizer (
     reciprocal <= product[31:15];
   end
 
-  // Errors (An * Rc) >>> 5 saturated to 12 bits
-  logic signed [30:0] error_full;
+  // Errors (An * Rc) >>> 20 saturated to 12 bits
+  logic signed [15:0] error_full;
   logic               error_overflow;
   logic signed [11:0] error_value;
 
-  assign error_full = 31'(product >>> 5);
-  assign error_overflow = (error_full[30:11] != {20{error_full[30]}});
+  assign error_full = 16'(product >>> 20);
+  assign error_overflow = (error_full[15:11] != {5{error_full[15]}});
 
   always_comb begin
     if (!error_overflow) begin
       error_value = error_full[11:0];
-    end else if (error_full[30]) begin
+    end else if (error_full[15]) begin
       error_value = 12'sh800;
     end else begin
       error_value = 12'sh7ff;
