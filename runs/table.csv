@@ -1,0 +1,5 @@
+run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
+001,ed2a6be working tree,global route after placement,66964,1576 x 2053,54.2,61,-0.79,-16.05,-0.29,17,not run,1962849,001-trial-placement.rst
+002,9baf9b9 working tree,synthesis L=6,63554,,,,,,,,,2191515,002-lane-count.rst
+002,9baf9b9 working tree,synthesis L=7,70728,,,,,,,,,2420506,002-lane-count.rst
+003,9033f22,global route (failed),63554,1600 x 2083,51.9,58.1,-0.59,-9.07,-0.28,1320,not run,1938160,003-first-global-route.rst
