@@ -100,6 +100,7 @@ module mpt_tb;
   bit     tb_enable = 1'b0;
   bit     tb_ready = 1'b0;
   int     tb_bin_select = 0;
+  int     avoid_select = 0;
   int     tb_forget = 0;
   int     tb_product = 0;
   int     tb_interval = 0;
@@ -176,6 +177,12 @@ module mpt_tb;
   longint last_local_cycle = 0;
   longint eval_word_cycle [LOCAL_BINS];
 
+  // Weight versions whose difference beams are fixed fractions of the sum beam
+  int     ratio_version [LOCAL_BINS];
+  int     ratio_azimuth [LOCAL_BINS];
+  int     ratio_elevation [LOCAL_BINS];
+  int     ratio_words = 0;
+
   // APB
   longint apb_start = 0;
   longint apb_end = 0;
@@ -213,6 +220,7 @@ module mpt_tb;
       weight_hist[bin][0] = '0;
       weight_start[bin][0] = 0;
       weight_done[bin][0] = 0;
+      ratio_version[bin] = -1;
     end
     staged_flags = '0;
     staged_bin = 0;
@@ -220,6 +228,7 @@ module mpt_tb;
     tb_enable = 1'b0;
     tb_ready = 1'b0;
     tb_bin_select = 0;
+    avoid_select = 0;
     tb_forget = 0;
     tb_product = 0;
     tb_interval = 0;
@@ -299,6 +308,7 @@ module mpt_tb;
     int last;
     int candidates;
     bit found;
+    int matched_version;
     logic [47:0] expected;
     if (eval_low.size() == 0) begin
       fail($sformatf("unexpected error word %012h on err_out at cycle %0d", word, now));
@@ -308,6 +318,7 @@ module mpt_tb;
     last = updates_before(bin, now + 1);
     found = 1'b0;
     candidates = 0;
+    matched_version = -1;
     expected = 'x;
     for (int version = weight_count[bin] - 1; version >= 0 && !found; version--) begin
       if (version_possible(bin, version, eval_low[0], now)) begin
@@ -316,6 +327,7 @@ module mpt_tb;
           candidates++;
           if (expected == word) begin
             found = 1'b1;
+            matched_version = version;
           end
         end
       end
@@ -323,6 +335,9 @@ module mpt_tb;
     if (!found) begin
       fail($sformatf("error word of bin %0d is %012h at cycle %0d, model gives %012h (%0d candidates, updates %0d to %0d)",
                      bin, word, now, expected, candidates, first, last));
+    end
+    if (matched_version == ratio_version[bin]) begin
+      check_ratio_word(bin, word);
     end
     eval_word_cycle[bin] = now;
     local_words++;
@@ -336,6 +351,26 @@ module mpt_tb;
       void'(eval_low.pop_front());
       void'(eval_select.pop_front());
     end
+  endtask
+
+  // Check the errors of a bin whose difference weights are fractions
+  // k/16 of its sum weights, so that A/P and E/P are exactly k/16. The
+  // table-seeded reciprocal may put them up to 2 LSB below k * 128.
+  task automatic check_ratio_word(input int bin, input logic [47:0] word);
+    int azimuth;
+    int elevation;
+    azimuth = int'($signed(word[38:27]));
+    elevation = int'($signed(word[26:15]));
+    if (word[40] || word[39]) begin
+      fail($sformatf("error word %012h of bin %0d is flagged, with A/P = %0d/16 and E/P = %0d/16",
+                     word, bin, ratio_azimuth[bin], ratio_elevation[bin]));
+    end
+    if (azimuth > 128 * ratio_azimuth[bin] || azimuth < 128 * ratio_azimuth[bin] - 2
+        || elevation > 128 * ratio_elevation[bin] || elevation < 128 * ratio_elevation[bin] - 2) begin
+      fail($sformatf("errors of bin %0d are %0d and %0d, expected %0d and %0d less up to 2",
+                     bin, azimuth, elevation, 128 * ratio_azimuth[bin], 128 * ratio_elevation[bin]));
+    end
+    ratio_words++;
   endtask
 
   // Sort a word from err_out by its source
@@ -498,6 +533,26 @@ module mpt_tb;
     return {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
   endfunction
 
+  // Random snapshot whose products never saturate at PRODUCT_SHIFT 0
+  function automatic snapshot_t moderate_snapshot();
+    int parts_i [ELEMENTS];
+    int parts_q [ELEMENTS];
+    for (int e = 0; e < ELEMENTS; e++) begin
+      parts_i[e] = $urandom_range(0, 720) - 360;
+      parts_q[e] = $urandom_range(0, 720) - 360;
+    end
+    return make_snapshot(parts_i, parts_q);
+  endfunction
+
+  // Bin number that neither the current nor a pending BIN_SELECT owns
+  function automatic logic [6:0] foreign_user();
+    int select;
+    do begin
+      select = $urandom_range(0, 7);
+    end while (select == tb_bin_select || select == avoid_select);
+    return 7'(8 * $urandom_range(0, 15) + select);
+  endfunction
+
   always @(negedge clk) begin
     bit direct_allowed;
     bit traffic_allowed;
@@ -521,6 +576,7 @@ module mpt_tb;
         case (owned_mode)
           1: data = owned_data[bin];
           2: data = extreme_snapshot();
+          3: data = moderate_snapshot();
           default: data = random_snapshot();
         endcase
         if (owned_sent > 0 && cycle + 1 - last_owned_cycle < min_owned_interval) begin
@@ -532,7 +588,7 @@ module mpt_tb;
         -> owned_sent_event;
       end
       else if (traffic_count == traffic_period / 2 && foreign_snapshots) begin
-        send_snapshot(7'(8 * $urandom_range(0, 15) + (tb_bin_select + 1 + $urandom_range(0, 6)) % 8), random_snapshot(), 1'b1);
+        send_snapshot(foreign_user(), random_snapshot(), 1'b1);
       end
       traffic_count = (traffic_count + 1) % traffic_period;
     end
@@ -703,6 +759,7 @@ module mpt_tb;
     value[11:8] = 4'(forget);
     value[14:12] = 3'(product);
     owned_hold = 1'b1;
+    avoid_select = bin_select;
     apb_write(ADDR_CTRL, value);
     tb_enable = enable;
     tb_bin_select = bin_select;
@@ -748,31 +805,41 @@ module mpt_tb;
     end
   endtask
 
-  // Commit the staged weights and wait for the copy
-  task automatic commit_weights();
+  // Record the version a commit of the staged weights makes
+  task automatic record_commit();
     weights_t merged;
-    int bin;
     int version;
-    bin = staged_bin;
     if (staged_flags != 0) begin
-      merged = weights_now(bin);
+      merged = weights_now(staged_bin);
       for (int index = 0; index < WEIGHTS; index++) begin
         if (staged_flags[index]) begin
           merged[24*index +: 24] = staged_weights[24*index +: 24];
         end
       end
-      version = weight_count[bin];
-      weight_hist[bin][version % VERSIONS] = merged;
-      weight_start[bin][version % VERSIONS] = cycle;
-      weight_done[bin][version % VERSIONS] = NEVER;
-      weight_count[bin] = version + 1;
+      version = weight_count[staged_bin];
+      weight_hist[staged_bin][version % VERSIONS] = merged;
+      weight_start[staged_bin][version % VERSIONS] = cycle;
+      weight_done[staged_bin][version % VERSIONS] = NEVER;
+      weight_count[staged_bin] = version + 1;
     end
-    apb_write(ADDR_WEIGHT_COMMIT, 32'h0);
     staged_flags = '0;
-    wait_status_clear(STATUS_COMMIT_BUSY, "COMMIT_BUSY");
+  endtask
+
+  // Mark the last version of a bin as copied
+  task automatic commit_copied(input int bin);
     if (weight_done[bin][(weight_count[bin] - 1) % VERSIONS] == NEVER) begin
       weight_done[bin][(weight_count[bin] - 1) % VERSIONS] = apb_end;
     end
+  endtask
+
+  // Commit the staged weights and wait for the copy
+  task automatic commit_weights();
+    int bin;
+    bin = staged_bin;
+    record_commit();
+    apb_write(ADDR_WEIGHT_COMMIT, 32'h0);
+    wait_status_clear(STATUS_COMMIT_BUSY, "COMMIT_BUSY");
+    commit_copied(bin);
   endtask
 
   // Random complex weight
@@ -1221,6 +1288,37 @@ module mpt_tb;
     direct_model.push_back(model);
   endtask
 
+  // Queue one snapshot with its own bin number
+  task automatic queue_user(input logic [6:0] user, input snapshot_t data, input bit model);
+    direct_user.push_back(user);
+    direct_data.push_back(data);
+    direct_model.push_back(model);
+  endtask
+
+  // Wait until the queued snapshots have gone out
+  task automatic wait_queue_sent();
+    while (direct_data.size() > 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Read how many full-scale snapshots a zeroed bin took at FORGET_SHIFT 15
+  task automatic read_count(input int bin, output int count);
+    logic [31:0] data;
+    apb_read(cov_address(bin, 0), data);
+    if (data[31:16] != 0 || data[15:0] > 16'd16000) begin
+      fail($sformatf("entry (%0d, 0) reads %08h, not an update count", bin, data));
+    end
+    count = int'(data[15:0]);
+  endtask
+
+  // Apply updates that the bench could only count afterwards
+  task automatic accept_counted(input int bin, input snapshot_t data, input int count, input longint sample);
+    for (int update = 0; update < count; update++) begin
+      accept_snapshot(bin, data, sample);
+    end
+  endtask
+
   // Owned traffic over a list of bins
   task automatic set_owned_bins(input int first, input int last);
     owned_bins.delete();
@@ -1306,7 +1404,7 @@ module mpt_tb;
     logic [31:0] status;
     bit error;
 
-    watchdog_cycles = 12000;
+    watchdog_cycles = 16000;
     bring_up();
     set_owned_bins(0, 15);
     traffic_on = 1'b1;
@@ -1360,6 +1458,12 @@ module mpt_tb;
     wait_core_up();
     expect_register(ADDR_CTRL, 32'h0, "CTRL after rst_n");
     write_ctrl(1'b1, 2, 3, 2);
+
+    // send a burst that would drop if it were taken before READY
+    for (int step = 0; step < 8; step++) begin
+      queue_snapshot(12, random_snapshot(), 1'b1);
+    end
+    wait_queue_sent();
 
     // refuse START, CAPTURE, WEIGHT_COMMIT and memory writes during the clear
     apb_refused(1'b1, ADDR_EVAL_CTRL, 32'h1, "START before READY");
@@ -1425,6 +1529,25 @@ module mpt_tb;
     end
     $display("[%0d] START after presetn ran once", cycle);
     check_live_read(11, 30);
+
+    // assert rst_n as soon as a commit has been accepted, while it copies
+    for (int index = 0; index < WEIGHTS; index++) begin
+      stage_weight(2, index, random_weight(2047));
+    end
+    apb_write(ADDR_WEIGHT_COMMIT, 32'h0);
+    assert_core_reset();
+    $display("[%0d] rst_n asserted during a weight commit", cycle);
+    wait_cycles(20);
+    release_core_reset();
+
+    // start clean, with COMMIT_BUSY low at READY and a commit working
+    wait_ready();
+    write_ctrl(1'b1, 2, 3, 2);
+    load_weights(2, 2047);
+    check_live_read(2, 0);
+    start_eval();
+    wait_evals(3000);
+    $display("[%0d] commit and evaluation after a reset during a commit matched", cycle);
     finish_run(0);
   endtask
 
@@ -1440,7 +1563,7 @@ module mpt_tb;
     int refused_first;
     snapshot_t burst;
 
-    watchdog_cycles = 16000;
+    watchdog_cycles = 26000;
     bring_up();
 
     // read unlisted bits as zero and refuse the unused and read-only ranges
@@ -1484,9 +1607,10 @@ module mpt_tb;
         @(negedge clk);
       end
       write_ctrl(1'b0, 3, 2 + lane % 3, 2);
- 
+
+      // check the last bin updated under this mask
       wait_cycles(SETTLE);
-      check_live_read($urandom_range(0, 15), $urandom_range(0, 35));
+      check_bin(owned_bins[(owned_index + owned_bins.size() - 1) % owned_bins.size()]);
       wait_status_set(STATUS_IDLE, "IDLE");
 
       $display("[%0d] mask %02h ran 32 snapshots", cycle, mask);
@@ -1570,11 +1694,71 @@ module mpt_tb;
       fail("burst of owned snapshots dropped none");
     end
     $display("[%0d] burst dropped %0d snapshots", cycle, drops);
-    apb_write(ADDR_DROP_COUNT, 32'h0);
-    expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after clear");
+
+    // clear DROP_COUNT with a write whose data is ignored
+    apb_write(ADDR_DROP_COUNT, 32'hFFFF_FFFF);
+    expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a write");
     check_bin(6);
     apb_write(ADDR_LANE_ENABLE, ALL_LANES);
+
+    // count exact drops over two bursts, clear, and count again
+    begin
+      int total;
+      burst_drops(11, 48, 0, total);
+      burst_drops(12, 20, total, total);
+      apb_write(ADDR_DROP_COUNT, 32'h0);
+      expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT after a write between bursts");
+      burst_drops(13, 16, 0, total);
+      apb_write(ADDR_DROP_COUNT, 32'h0);
+    end
     finish_run(0);
+  endtask
+
+  // Send owned full-scale snapshots every cycle, with every fourth one
+  // foreign, and check DROP_COUNT against the updates the bin counted.
+  task automatic burst_drops(input int bin, input int length, input int drops_before, output int drops_after);
+    snapshot_t full;
+    logic [31:0] drops;
+    int owned;
+    int count;
+    full = constant_snapshot(511);
+
+    // zero the bin and count at FORGET_SHIFT 15
+    traffic_on = 1'b0;
+    write_ctrl(1'b1, 3, 0, 0);
+    queue_snapshot(bin, '0, 1'b1);
+    wait_cycles(SETTLE);
+    write_ctrl(1'b1, 3, 15, 0);
+
+    // send the burst
+    owned = 0;
+    for (int step = 0; step < length; step++) begin
+      if (step % 4 == 3) begin
+        queue_user(foreign_user(), random_snapshot(), 1'b1);
+      end
+      else begin
+        queue_snapshot(bin, full, 1'b0);
+        owned++;
+      end
+    end
+    wait_queue_sent();
+    wait_cycles(SETTLE);
+
+    // compare drops with the updates taken
+    read_count(bin, count);
+    if (count < 2 || count > owned) begin
+      fail($sformatf("bin %0d took %0d of %0d snapshots in a burst", bin, count, owned));
+    end
+    accept_counted(bin, full, count, last_owned_sample);
+    apb_read(ADDR_DROP_COUNT, drops);
+    if (drops != 32'(drops_before + owned - count)) begin
+      fail($sformatf("DROP_COUNT reads %0d after a burst of %0d owned snapshots with %0d taken, expected %0d",
+                     drops, owned, count, drops_before + owned - count));
+    end
+    check_bin(bin);
+    write_ctrl(1'b0, 3, 0, 0);
+    $display("[%0d] burst of %0d owned snapshots to bin %0d: %0d taken, DROP_COUNT %0d", cycle, owned, bin, count, drops);
+    drops_after = int'(drops);
   endtask
 
   // ------------------------------------------------------------------
@@ -1585,7 +1769,7 @@ module mpt_tb;
     int products [7] = '{0, 7, 0, 7, 3, 5, 1};
     int forgets [7] = '{0, 15, 15, 0, 1, 2, 4};
 
-    watchdog_cycles = 20000;
+    watchdog_cycles = 30000;
     bring_up();
     write_ctrl(1'b1, 6, 0, 0);
     foreign_every = 40;
@@ -1666,7 +1850,143 @@ module mpt_tb;
     wait_cycles(SETTLE);
     check_bin(7);
     $display("[%0d] FORGET_SHIFT writes through a snapshot matched", cycle);
+
+    bin_select_change(6, 2);
     finish_run(0);
+  endtask
+
+  // Change BIN_SELECT while owned snapshots of both values arrive before,
+  // during and after the write. Every owned snapshot is full scale at
+  // FORGET_SHIFT 15, so entry (b, 0) of each zeroed bin counts the snapshots
+  // it took. Bins 8 and 9 get the old and new value before the write, 10 and
+  // 11 during it, and 13 and 12 after it.
+  task automatic bin_select_change(input int old_select, input int new_select);
+    snapshot_t full;
+    logic [31:0] value;
+    int phase;
+    int window_log [$];
+    int sent [16];
+    int counts [16];
+    bit feasible;
+
+    // zero bins 8 to 13
+    full = constant_snapshot(511);
+    traffic_on = 1'b0;
+    write_ctrl(1'b1, old_select, 0, 0);
+    for (int bin = 8; bin <= 13; bin++) begin
+      queue_snapshot(bin, '0, 1'b1);
+      wait_cycles(8);
+    end
+    wait_cycles(SETTLE);
+    write_ctrl(1'b1, old_select, 15, 0);
+    avoid_select = new_select;
+    for (int bin = 0; bin < LOCAL_BINS; bin++) begin
+      sent[bin] = 0;
+    end
+
+    // write BIN_SELECT with snapshots every cycle around it
+    value = 32'h1 | (32'(new_select) << 4) | (32'd15 << 8);
+    phase = 0;
+    fork
+      begin
+        wait_cycles(40);
+        phase = 1;
+        apb_write(ADDR_CTRL, value);
+        tb_bin_select = new_select;
+        phase = 2;
+      end
+      begin
+        int gap;
+        int owned_count;
+        int after_count;
+        gap = 0;
+        owned_count = 0;
+        after_count = 0;
+        while (after_count < 6) begin
+          @(negedge clk);
+          if (phase == 2 && after_count == 0) begin
+            gap = 0;
+          end
+          if (gap == 0) begin
+            int bin;
+            int select;
+            bit even;
+            even = (owned_count % 2 == 0);
+            case (phase)
+              0: begin
+                bin = even ? 8 : 9;
+                select = even ? old_select : new_select;
+              end
+              1: begin
+                bin = even ? 10 : 11;
+                select = even ? old_select : new_select;
+                window_log.push_back(even ? 0 : 1);
+              end
+              default: begin
+                bin = (after_count % 2 == 0) ? 12 : 13;
+                select = (after_count % 2 == 0) ? new_select : old_select;
+                after_count++;
+              end
+            endcase
+            queue_user(7'(8 * bin + select), full, phase != 1);
+            sent[bin]++;
+            owned_count++;
+            gap = 8;
+          end
+          else if (gap % 2 == 0) begin
+            queue_user(foreign_user(), random_snapshot(), 1'b1);
+          end
+          gap--;
+        end
+      end
+    join
+    wait_queue_sent();
+    wait_cycles(SETTLE);
+
+    // count what each bin took
+    for (int bin = 8; bin <= 13; bin++) begin
+      read_count(bin, counts[bin]);
+    end
+    if (counts[8] != sent[8] || counts[9] != 0 || counts[12] != sent[12] || counts[13] != 0) begin
+      fail($sformatf("bins 8, 9, 12 and 13 took %0d of %0d, %0d of %0d, %0d of %0d and %0d of %0d snapshots",
+                     counts[8], sent[8], counts[9], sent[9], counts[12], sent[12], counts[13], sent[13]));
+    end
+
+    // match the snapshots during the write with one switching point
+    feasible = 1'b0;
+    for (int split = 0; split <= window_log.size(); split++) begin
+      int old_taken;
+      int new_taken;
+      old_taken = 0;
+      new_taken = 0;
+      for (int index = 0; index < window_log.size(); index++) begin
+        if (index < split && window_log[index] == 0) begin
+          old_taken++;
+        end
+        if (index >= split && window_log[index] == 1) begin
+          new_taken++;
+        end
+      end
+      if (old_taken == counts[10] && new_taken == counts[11]) begin
+        feasible = 1'b1;
+      end
+    end
+    if (!feasible) begin
+      fail($sformatf("bins 10 and 11 took %0d and %0d of %0d snapshots sent during the BIN_SELECT write",
+                     counts[10], counts[11], window_log.size()));
+    end
+    accept_counted(10, full, counts[10], last_owned_sample);
+    accept_counted(11, full, counts[11], last_owned_sample);
+
+    // check every entry of the counted bins and that other bins took nothing
+    for (int bin = 8; bin <= 13; bin++) begin
+      check_bin(bin);
+    end
+    for (int bin = 0; bin < 8; bin++) begin
+      check_live_read(bin, 0);
+    end
+    $display("[%0d] BIN_SELECT %0d to %0d: old value taken up to the write, new value after it (%0d and %0d of %0d during it)",
+             cycle, old_select, new_select, counts[10], counts[11], window_log.size());
   endtask
 
   // ------------------------------------------------------------------
@@ -1683,7 +2003,7 @@ module mpt_tb;
     longint elevation;
     int found;
 
-    watchdog_cycles = 22000;
+    watchdog_cycles = 50000;
     bring_up();
     write_ctrl(1'b1, 1, 3, 2);
     set_owned_bins(0, 15);
@@ -1694,6 +2014,12 @@ module mpt_tb;
     start_eval();
     wait_evals(3000);
     $display("[%0d] zero-power evaluation matched", cycle);
+
+    // round y at its boundary in every element
+    truncation_corners();
+    write_ctrl(1'b1, 1, 3, 2);
+    set_owned_bins(0, 15);
+    traffic_on = 1'b1;
 
     // make bin 9 indefinite with saturated cross terms
     set_owned_bins(0, 8);
@@ -1793,11 +2119,143 @@ module mpt_tb;
     wait_cycles(100);
     expect_register(ADDR_EVAL_CTRL, 32'h0, "EVAL_CTRL after the automatic starts");
     $display("[%0d] automatic starts matched", cycle);
+
+    // change BIN_SELECT while an evaluation runs
+    set_owned_bins(0, 15);
+    owned_budget = -1;
+    start_eval();
+    while (eval_next_bin < 4) begin
+      @(negedge clk);
+    end
+    write_ctrl(1'b1, 5, 3, 2);
+    if (eval_low.size() == 0) begin
+      fail("evaluation ended before the BIN_SELECT write completed");
+    end
+    wait_evals(3000);
+    start_eval();
+    wait_evals(3000);
+    $display("[%0d] error words carried BIN_SELECT as sampled at each start", cycle);
+
+    // restart every bin from zero with moderate snapshots
+    write_ctrl(1'b1, 5, 0, 0);
+    owned_mode = 1;
+    for (int bin = 0; bin < LOCAL_BINS; bin++) begin
+      owned_data[bin] = '0;
+    end
+    send_owned(LOCAL_BINS);
+    write_ctrl(1'b1, 5, 3, 0);
+    owned_mode = 3;
+    send_owned(12 * LOCAL_BINS);
+
+    // evaluate difference beams that are fixed fractions of the sum beam,
+    // then new fractions of the same sum beam
+    set_owned_bins(9, 10);
+    for (int round = 0; round < 2; round++) begin
+      for (int bin = 0; bin < LOCAL_BINS; bin++) begin
+        if (bin != 9 && bin != 10) begin
+          load_ratio_weights(bin, round > 0);
+        end
+      end
+      owned_budget = -1;
+      start_eval();
+      wait_evals(3000);
+    end
+    owned_mode = 0;
+    if (ratio_words != 2 * (LOCAL_BINS - 2)) begin
+      fail($sformatf("%0d unsaturated error words checked, expected %0d", ratio_words, 2 * (LOCAL_BINS - 2)));
+    end
+    $display("[%0d] %0d unsaturated error words matched their fractions", cycle, ratio_words);
     if (saturated_words == 0 || powerless_words == 0) begin
       fail($sformatf("corners not reached: %0d saturated and %0d powerless words", saturated_words, powerless_words));
     end
     $display("[%0d] %0d words saturated, %0d without positive power", cycle, saturated_words, powerless_words);
     finish_run(0);
+  endtask
+
+  // Give element e of bins e and e + 8 the diagonal entry 16,384 and 16,383,
+  // with every other entry zero, and one unit sum weight on that element.
+  // Y is then the entry times the weight, so P is 1 exactly where y = Y >>> 14
+  // reaches 1 or -1, and 0 just below. The unit weight is 1, j and then -1,
+  // and at -1 both entries give y = -1, which rounding toward zero would miss.
+  task automatic truncation_corners();
+    logic [23:0] units [3] = '{24'h000_001, 24'h001_000, 24'h000_FFF};
+    int powerless_expected [3] = '{8, 8, 0};
+
+    // set each bin's covariance with one snapshot at FORGET_SHIFT 0
+    traffic_on = 1'b0;
+    wait_cycles(SETTLE);
+    write_ctrl(1'b1, 1, 0, 0);
+    for (int bin = 0; bin < LOCAL_BINS; bin++) begin
+      int parts_i [ELEMENTS];
+      int parts_q [ELEMENTS];
+      for (int e = 0; e < ELEMENTS; e++) begin
+        parts_i[e] = 0;
+        parts_q[e] = 0;
+      end
+      parts_i[bin % 8] = (bin < 8) ? 256 : 362;
+      parts_q[bin % 8] = (bin < 8) ? 256 : 5;
+      queue_snapshot(bin, make_snapshot(parts_i, parts_q), 1'b1);
+      wait_cycles(8);
+    end
+    wait_cycles(SETTLE);
+
+    // evaluate with each unit weight
+    for (int round = 0; round < 3; round++) begin
+      int powerless_before;
+      for (int bin = 0; bin < LOCAL_BINS; bin++) begin
+        stage_weight(bin, bin % 8, units[round]);
+        commit_weights();
+      end
+      powerless_before = powerless_words;
+      start_eval();
+      wait_evals(3000);
+      if (powerless_words - powerless_before != powerless_expected[round]) begin
+        fail($sformatf("%0d words without positive power at unit weight %06h, expected %0d",
+                       powerless_words - powerless_before, units[round], powerless_expected[round]));
+      end
+    end
+    $display("[%0d] y rounded at its boundary with weights 1, j and -1", cycle);
+  endtask
+
+  // Commit weights whose difference beams are k/16 of the sum beam, with a
+  // sum beam that gives the bin's present covariance a clearly positive power
+  task automatic load_ratio_weights(input int bin, input bit keep_sum);
+    int choices [8] = '{15, -15, 13, -13, 11, -11, 9, -7};
+    int azimuth_ratio;
+    int elevation_ratio;
+    weights_t weights;
+    longint power;
+    longint azimuth;
+    longint elevation;
+    azimuth_ratio = choices[$urandom_range(0, 7)];
+    elevation_ratio = choices[$urandom_range(0, 7)];
+    power = 0;
+    for (int trial = 0; trial < 50 && power <= (64'sd1 <<< 20); trial++) begin
+      for (int e = 0; e < ELEMENTS; e++) begin
+        int sum_real;
+        int sum_imag;
+        sum_real = 16 * $urandom_range(0, 254) - 2032;
+        sum_imag = 16 * $urandom_range(0, 254) - 2032;
+        if (keep_sum) begin
+          sum_real = int'(weight_real(weights_now(bin), e));
+          sum_imag = int'(weight_imag(weights_now(bin), e));
+        end
+        weights[24*e +: 24] = {12'(sum_imag), 12'(sum_real)};
+        weights[24*(8+e) +: 24] = {12'(sum_imag * azimuth_ratio / 16), 12'(sum_real * azimuth_ratio / 16)};
+        weights[24*(16+e) +: 24] = {12'(sum_imag * elevation_ratio / 16), 12'(sum_real * elevation_ratio / 16)};
+      end
+      beam_terms(cov_hist[bin][cov_count[bin] % HISTORY], weights, power, azimuth, elevation);
+    end
+    if (power <= (64'sd1 <<< 20) || 16 * azimuth != azimuth_ratio * power || 16 * elevation != elevation_ratio * power) begin
+      fail($sformatf("no fractional weights found for bin %0d (P = %0d, A = %0d, E = %0d)", bin, power, azimuth, elevation));
+    end
+    for (int index = keep_sum ? ELEMENTS : 0; index < WEIGHTS; index++) begin
+      stage_weight(bin, index, weights[24*index +: 24]);
+    end
+    commit_weights();
+    ratio_version[bin] = weight_count[bin] - 1;
+    ratio_azimuth[bin] = azimuth_ratio;
+    ratio_elevation[bin] = elevation_ratio;
   endtask
 
   // ------------------------------------------------------------------
@@ -1885,7 +2343,7 @@ module mpt_tb;
     logic [31:0] flags;
     weights_t previous;
 
-    watchdog_cycles = 22000;
+    watchdog_cycles = 30000;
     bring_up();
     write_ctrl(1'b1, 7, 2, 3);
     owned_bins.delete();
@@ -1971,7 +2429,103 @@ module mpt_tb;
     start_eval();
     wait_evals(5000);
     $display("[%0d] partial commit and second-bin refusal checked", cycle);
+
+    // race staging writes and commits against a commit's copy
+    begin
+      int refused_stage;
+      int refused_commit;
+      refused_stage = 0;
+      refused_commit = 0;
+      for (int round = 0; round < 6; round++) begin
+        commit_race(11 + round % 3, round % 2 == 0, refused_stage, refused_commit);
+      end
+      if (refused_stage == 0 || refused_commit == 0) begin
+        fail($sformatf("COMMIT_BUSY refusals not reached: %0d staging writes and %0d commits refused",
+                       refused_stage, refused_commit));
+      end
+      $display("[%0d] %0d staging writes and %0d commits refused while a commit copied", cycle, refused_stage, refused_commit);
+    end
+    start_eval();
+    wait_evals(5000);
     finish_run(0);
+  endtask
+
+  // Commit a full weight set and follow it at once with a staging write or
+  // a second commit, which must be refused while the copy runs. The bench
+  // cannot see when the copy ends, so an accepted access is checked against
+  // a STATUS read made after it.
+  task automatic commit_race(input int bin, input bit stage_next, inout int refused_stage, inout int refused_commit);
+    logic [31:0] status;
+    logic [31:0] unused;
+    logic [23:0] value;
+    bit error;
+    string access_name;
+    string outcome_refused;
+    string outcome_accepted;
+    access_name = stage_next ? "staging write" : "second commit";
+    outcome_refused = "refused";
+    outcome_accepted = "accepted";
+
+    // stage and commit a full set
+    for (int index = 0; index < WEIGHTS; index++) begin
+      stage_weight(bin, index, random_weight(2047));
+    end
+    record_commit();
+    apb_write(ADDR_WEIGHT_COMMIT, 32'h0);
+
+    // follow with the racing access and a STATUS read
+    value = random_weight(2047);
+    if (stage_next) begin
+      apb_access(1'b1, weight_address(bin, 5), {8'h0, value}, unused, error);
+    end
+    else begin
+      apb_access(1'b1, ADDR_WEIGHT_COMMIT, 32'h0, unused, error);
+    end
+    read_status(status);
+
+    // an access during the copy is refused, and an accepted one left no copy running
+    if (status[STATUS_COMMIT_BUSY] && !error) begin
+      fail($sformatf("%s accepted before a STATUS read that shows COMMIT_BUSY", access_name));
+    end
+    if (!error && stage_next && !status[STATUS_STAGED]) begin
+      fail($sformatf("staging write accepted after a commit but STATUS reads %08h", status));
+    end
+    if (!error && !stage_next && status[STATUS_STAGED]) begin
+      fail($sformatf("second commit accepted but STATUS reads %08h", status));
+    end
+    if (error) begin
+      if (stage_next) begin
+        refused_stage++;
+      end
+      else begin
+        refused_commit++;
+      end
+    end
+    wait_status_clear(STATUS_COMMIT_BUSY, "COMMIT_BUSY");
+    commit_copied(bin);
+
+    // commit an accepted staging write on its own
+    if (stage_next && !error) begin
+      staged_bin = bin;
+      staged_flags[5] = 1'b1;
+      staged_weights[24*5 +: 24] = value;
+      commit_weights();
+    end
+    begin
+      logic [31:0] flags;
+      apb_read(ADDR_WEIGHT_COMMIT, flags);
+      if (flags[23:0] != 0) begin
+        fail($sformatf("WEIGHT_COMMIT reads %08h after a raced commit", flags));
+      end
+    end
+    for (int index = 0; index < WEIGHTS; index += 5) begin
+      logic [31:0] data;
+      apb_read(weight_address(bin, index), data);
+      if (data != {8'h0, weights_now(bin)[24*index +: 24]}) begin
+        fail($sformatf("weight %0d of bin %0d reads %08h after a raced commit", index, bin, data));
+      end
+    end
+    $display("[%0d] %s after the commit of bin %0d %s", cycle, access_name, bin, error ? outcome_refused : outcome_accepted);
   endtask
 
   // ------------------------------------------------------------------
