@@ -345,9 +345,11 @@ module mpt_weight_store
   assign flags_load = host_write_grant || commit_done;
   assign flags_next = commit_done ? '0 : staged_flags | (24'd1 << weight_host_index);
 
+  // Keep the gate open in reset. A simulation that starts with rst_n already
+  // low has no falling edge to reset these flops, only clock edges.
   mpt_clock_gate u_flags_gate (
     .clk       (clk),
-    .enable    (flags_load),
+    .enable    (flags_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (flags_clk)
   );
