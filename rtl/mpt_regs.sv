@@ -460,9 +460,12 @@ module mpt_regs
   assign ctrl_write = register_write && register_offset == CTRL;
   assign interval_write = register_write && register_offset == EVAL_INTERVAL;
 
+  // Keep the CTRL and EVAL_INTERVAL gates open in reset. A simulation that
+  // starts with rst_n already low has no falling edge to reset their flops,
+  // only clock edges.
   mpt_clock_gate u_ctrl_gate (
     .clk       (clk),
-    .enable    (ctrl_write),
+    .enable    (ctrl_write || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (ctrl_clk)
   );
@@ -483,7 +486,7 @@ module mpt_regs
 
   mpt_clock_gate u_interval_gate (
     .clk       (clk),
-    .enable    (interval_write),
+    .enable    (interval_write || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (interval_clk)
   );
