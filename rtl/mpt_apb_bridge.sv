@@ -114,7 +114,7 @@ module mpt_apb_bridge (
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
     end else begin
-      unique case (state)
+      case (state)
         IDLE: begin
           if (raise_request) begin
             state <= REQUEST;
@@ -127,7 +127,8 @@ module mpt_apb_bridge (
             state <= RESPOND;
           end
         end
-        RESPOND: begin
+        // respond, or leave the unused encoding
+        default: begin
           state <= IDLE;
         end
       endcase
