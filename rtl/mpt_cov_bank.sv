@@ -83,8 +83,10 @@ module mpt_cov_bank (
     read_data <= macro_read_data;
   end
 
-  // same-row conflict check
-  always @(posedge clk) begin
+  // Check for a same-row conflict on the falling edge, when the band registers
+  // hold what the macro takes next. Before the first rising edge they hold
+  // random values that the design never set.
+  always @(negedge clk) begin
     if (read_valid && write_valid) begin
       assert (read_row != write_row);
     end
