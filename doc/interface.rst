@@ -101,7 +101,8 @@ to the staging copy, and a weight read returns the committed weight. Reads
 and writes of the memories are refused until ``STATUS.READY`` is 1, and
 writes to 0x000 to 0x8FF and 0xF40 to 0xFCF are refused.
 
-Covariance words read as the design plan's covariance word. Weight words
+The two low address bits are ignored. Covariance words read as the design
+plan's covariance word. Weight words
 hold the real part in bits 11:0 and the imaginary part in bits 23:12, and
 bits 31:24 read as zero and are ignored on writes.
 
@@ -149,7 +150,8 @@ zero except ``LANE_ENABLE``.
 
 ``EVAL_INTERVAL``
     When not zero, an evaluation starts after every ``EVAL_INTERVAL``
-    accepted snapshots. The count restarts when the register is written.
+    accepted snapshots. The count restarts when the register is written, and
+    a snapshot accepted in the cycle of the write is not counted.
 
 ``CAPTURE``
     A write copies the 36 entries of the named bin, all from one completed
@@ -166,7 +168,9 @@ zero except ``LANE_ENABLE``.
     overlaps the evaluation's fetch of that bin's weights, so each evaluated
     bin uses either all old or all new weights. ``STATUS.COMMIT_BUSY`` is 1
     during the copy, and staging writes and ``WEIGHT_COMMIT`` writes are
-    refused while it is. A commit with no flag set does nothing.
+    refused while it is. A commit with no flag set does nothing. Writing a
+    staged weight again replaces it. Weight reads are never refused after
+    ``READY``; they wait for the memory.
 
 ``STATUS``
     ``READY`` rises when the clear after ``rst_n`` has finished. ``STAGED``
@@ -177,7 +181,7 @@ zero except ``LANE_ENABLE``.
     Counts owned snapshots dropped because the buffer was full, up to 65,535.
 
 Refused before ``READY``
-    Memory accesses, ``CAPTURE``, ``WEIGHT_COMMIT`` and ``START`` are
+    Memory accesses, ``CAPTURE``, ``WEIGHT_COMMIT`` and a ``START`` of 1 are
     refused until ``STATUS.READY`` is 1. Register reads and the other
     register writes are accepted.
 
@@ -239,6 +243,8 @@ port                   first transfer accepted after release
 APB                    the access whose access phase is sampled at ``pclk`` edge 3 after ``presetn``;
                        ``apb_pready`` may stay low for a few cycles while the bridge synchronizes
                        the core's state
+APB after ``rst_n``    accesses are answered with ``apb_pslverr`` until the bridge sees the core up,
+                       two to three ``pclk`` edges after ``rst_n`` is released
 memory accesses        the first access after a ``STATUS`` read that returned ``READY`` = 1
 snapshot capture       the first owned snapshot sampled after ``READY`` rises
 =====================  ===============================================================================

@@ -302,7 +302,9 @@ the error word, and the unit waits while the error queue is full, never
 dropping a word.
 
 A capture uses the same fetch, writes the 36 words into the capture rows
-through the banks' port B, and then clears ``STATUS.CAPTURE_BUSY``. A
+through the banks' port B, one word a cycle in the cycles that the lanes
+leave free, and then clears ``STATUS.CAPTURE_BUSY``. At full load the
+write-out takes about 144 cycles. A
 capture waits for the current bin of a running evaluation and is done
 before the next bin's fetch starts.
 
@@ -373,17 +375,50 @@ use Metal1 to Metal5.
 Budgets
 =======
 
+Core size
+---------
+
+The macros cover 670,780 um2: six banks of 702.83 by 136.97 um and the
+weight memory of 784.48 by 118.78 um. The first synthesis at L = 6 gave
+about 1.06 mm2 of standard cells, tie cells included, once synthesis
+buffers are removed. At 52% starting utilization the core needs
+(1.06 + 0.67) / 0.52 = 3.33 mm2, which at 1.3 to 1 is about 1,600 by
+2,083 um. The flow computes the outline from the synthesized netlist, so
+these figures follow the RTL.
+
+Stack heights
+-------------
+
+The north stack holds three banks and two channels of 55 um,
+3 x 136.97 + 2 x 55 = 521 um. The south stack holds three banks, the weight
+memory and three channels, 3 x 136.97 + 118.78 + 3 x 55 = 695 um. The band
+between them takes the rest of the core's height, about 860 um at the size
+above. The clock trunk from the south pin passes the south stack, so it is at
+least 0.7 mm long.
+
+Timing budgets
+--------------
+
 =================================================  =============================================
 path                                               budget at the slow corner
 =================================================  =============================================
-macro read data to its capture register            5.3 ns access, about 1.4 ns left after
-                                                   uncertainty and derate
-west input pin to port register                    7.518 - 3.0 - 0.225 = 4.29 ns
-west port register to east port register           one cycle for about 1.45 mm of buffered wire
+macro read data to its capture register            7.518 - 5.39 (access) - 0.27 (5% derate)
+                                                   - 0.225 (uncertainty) - about 0.15 (setup)
+                                                   leaves about 1.45 ns for wire and clock skew
+west input pin to port register                    7.518 - 3.0 - 0.225 = 4.29 ns, less derate
+port register to east output pin                   4.29 ns including the output buffer and wire
+west port register to east port register           one cycle for about 1.6 mm of buffered wire
 lane and bank registers across the crossbar        one cycle each way
 clock insertion                                    at most 2.7 ns, skew at most 0.6 ns,
                                                    macro clock pins included
 =================================================  =============================================
+
+The memories' inputs need up to 1.05 ns of hold at the slow corner (data)
+and 0.85 ns (address), and about 0.40 ns at the fast corner, against a
+clock-to-output of about 0.35 ns for the driving register. Each memory
+input therefore needs one or two delay cells, which are placed in the
+channels. The memory clock pins must not arrive later than the capture
+registers beside them, since the read path keeps only about 1.45 ns.
 
 Evaluation time
 ---------------
