@@ -943,6 +943,11 @@ module mpt_tb;
     while (!status[STATUS_READY]) begin
       logic [31:0] data;
       bit error;
+
+      // nothing is busy, staged or buffered before READY
+      if (status != 32'h40) begin
+        fail($sformatf("STATUS reads %08h before READY", status));
+      end
       apb_access(1'b0, cov_address(3, 7), 32'h0, data, error);
       read_status(status);
       if (!status[STATUS_READY]) begin
@@ -1540,8 +1545,11 @@ module mpt_tb;
     wait_cycles(20);
     release_core_reset();
 
-    // start clean, with COMMIT_BUSY low at READY and a commit working
+    // start clean, with the bin's weights cleared and a commit working
     wait_ready();
+    for (int index = 0; index < WEIGHTS; index += 7) begin
+      expect_register(weight_address(2, index), 32'h0, "weight of the interrupted commit's bin");
+    end
     write_ctrl(1'b1, 2, 3, 2);
     load_weights(2, 2047);
     check_live_read(2, 0);
@@ -1563,7 +1571,7 @@ module mpt_tb;
     int refused_first;
     snapshot_t burst;
 
-    watchdog_cycles = 26000;
+    watchdog_cycles = 34000;
     bring_up();
 
     // read unlisted bits as zero and refuse the unused and read-only ranges
@@ -1612,14 +1620,20 @@ module mpt_tb;
       wait_cycles(SETTLE);
       check_bin(owned_bins[(owned_index + owned_bins.size() - 1) % owned_bins.size()]);
       wait_status_set(STATUS_IDLE, "IDLE");
-
+      apb_read(ADDR_DROP_COUNT, drops);
+      if (drops != 0) begin
+        fail($sformatf("%0d snapshots dropped with mask %02h", drops, mask));
+      end
       $display("[%0d] mask %02h ran 32 snapshots", cycle, mask);
+
+      // keep the buffer full under this mask
+      begin
+        int total;
+        burst_drops(14, 16, 0, total);
+        apb_write(ADDR_DROP_COUNT, 32'h0);
+      end
     end
     apb_write(ADDR_LANE_ENABLE, ALL_LANES);
-    apb_read(ADDR_DROP_COUNT, drops);
-    if (drops != 0) begin
-      fail($sformatf("%0d snapshots dropped with five lanes", drops));
-    end
 
     // check every bin through an evaluation
     write_ctrl(1'b1, 3, 2, 2);
