@@ -3,18 +3,11 @@
 SHELL := /bin/bash
 CONFIG = signoff/mpt.toml
 
-.PHONY: all ci test lint bench mutants early signoff handoff clean
+.PHONY: all ci test bench mutants early signoff handoff clean picture
 all: signoff
 
 # Physical flow stages (synth, floorplan, place, cts, grt, route, final)
 include flow/flow.mk
-
-# RTL lint
-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM \
-	  $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	  --top-module mpt
 
 # Testbench on the RTL
 bench:
@@ -22,7 +15,7 @@ bench:
 
 # Testbench, coverage and mutants
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
 # Constraints and taps on the placed database
 early: place
@@ -38,3 +31,9 @@ signoff: final
 
 clean:
 	rm -rf build/flow build/signoff build/signoff-*
+
+# Layout picture for the README
+picture:
+	MPT_DATABASE=$(FLOW_RESULTS)/3_place.odb MPT_DUMP=build/layout_dump.txt \
+	  openroad -threads 1 -exit -no_splash -no_init scripts/dump_placement.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/layout_dump.txt doc/layout.png 420
