@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 CONFIG = signoff/mpt.toml
 
-.PHONY: all ci test bench mutants early signoff handoff clean picture
+.PHONY: all ci test bench mutants early signoff clean picture
 all: signoff
 
 # Physical flow stages (synth, floorplan, place, cts, grt, route, final)
@@ -11,11 +11,11 @@ include flow/flow.mk
 
 # Testbench on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+	signoff run $(CONFIG) -j 4 --only lock,design,bench --out build/signoff-bench
 
 # Testbench, coverage and mutants
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-mutants
+	signoff run $(CONFIG) -j 4 --only lock,design,bench,coverage,mutants --out build/signoff-mutants
 
 # Constraints and taps on the placed database
 early: place

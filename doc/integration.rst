@@ -25,7 +25,7 @@ scan chain definition  order of the eight chains, from ``scan_in[n]`` to ``scan_
 pin order              the edge and offset of every pin
 =====================  ============================================================
 
-The Makefile builds every view from the repository (``make handoff``).
+The flow builds every view from the repository.
 
 Clocks and resets
 =================
