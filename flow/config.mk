@@ -40,15 +40,16 @@ export FASTROUTE_TCL = flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Macros and pins
+# Scan flops, macros and pins
+export PRE_MACRO_PLACE_TCL = flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MPT_CHANNEL = 55
 export MPT_HALO = 6
+export MPT_FENCE_ROWS = 4
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 export TAPCELL_TCL = flow/keepouts.tcl
 
-# Scan and power grid
-export PRE_PDN_TCL = flow/scan_replace.tcl
+# Power grid
 export PDN_TCL = flow/pdn.tcl
 
 # Placement

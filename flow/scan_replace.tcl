@@ -1,7 +1,8 @@
 # Scan flop replacement
 
 # Swap every flop for its scan twin before the grid is built, because
-# scan_replace crashes on a design that already has a power grid.
+# scan_replace crashes on a design that already has a power grid, and before
+# the memories' own cells are placed at their final size.
 scan_replace
 set scan_flops [llength [get_cells -filter "ref_name =~ sg13g2_sdf*"]]
 set plain_flops [llength [get_cells -filter "ref_name =~ sg13g2_df*"]]

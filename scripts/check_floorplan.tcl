@@ -181,8 +181,28 @@ foreach blockage [$block getBlockages] {
     incr soft
   }
 }
-if {$soft < 2 * ([llength $macros] - 2)} {
-  fail keepouts/mouths "$soft soft blockages for [expr {[llength $macros] - 2}] channels"
+if {$soft < 3 * ([llength $macros] - 2)} {
+  fail keepouts/channels "$soft soft blockages for [expr {[llength $macros] - 2}] channels and their mouths"
+}
+
+# Memory wrapper cells in front of their pins
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {round($::env(MPT_HALO) * [$block getDbUnitsPerMicron]) + ($::env(MPT_FENCE_ROWS) + 1) * $row_height}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set prefix [string range $name 0 [string last . $name]]
+  set pins_up [expr {[$inst getOrient] eq "MX"}]
+  foreach cell [$block getInsts] {
+    if {$cell eq $inst || ![string equal -length [string length $prefix] $prefix [$cell getName]]} {
+      continue
+    }
+    set cell_box [$cell getBBox]
+    set distance [expr {$pins_up ? [$cell_box yMin] - [$box yMax] : [$box yMin] - [$cell_box yMax]}]
+    if {$distance < 0 || $distance > $reach || [$cell_box xMin] < [$box xMin] || [$cell_box xMax] > [$box xMax]} {
+      fail keepouts/[$cell getName] "is not in front of the pins of $name"
+    }
+  }
 }
 
 # Pin sides, offsets and layers
