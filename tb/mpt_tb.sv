@@ -1571,7 +1571,7 @@ module mpt_tb;
     int refused_first;
     snapshot_t burst;
 
-    watchdog_cycles = 34000;
+    watchdog_cycles = 60000;
     bring_up();
 
     // read unlisted bits as zero and refuse the unused and read-only ranges
@@ -1597,6 +1597,9 @@ module mpt_tb;
     expect_register(ADDR_LANE_ENABLE, ALL_LANES, "LANE_ENABLE after refusals");
     apb_write(ADDR_LANE_ENABLE, 32'hFF);
     expect_register(ADDR_LANE_ENABLE, ALL_LANES, "LANE_ENABLE with upper bits");
+    for (int bin = 0; bin < LANES; bin++) begin
+      load_weights(bin, 2047);
+    end
 
     // run every 5-lane mask at full rate
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1614,17 +1617,26 @@ module mpt_tb;
       while (owned_budget != 0) begin
         @(negedge clk);
       end
+
+      // capture and evaluate a bin updated every 8 cycles under this mask
+      set_owned_bins(lane, lane);
+      owned_budget = -1;
+      capture_and_check(lane);
+      start_eval();
+      wait_evals(3000);
+      owned_budget = 0;
+      set_owned_bins(0, 15);
       write_ctrl(1'b0, 3, 2 + lane % 3, 2);
 
       // check the last bin updated under this mask
       wait_cycles(SETTLE);
-      check_bin(owned_bins[(owned_index + owned_bins.size() - 1) % owned_bins.size()]);
+      check_bin(lane);
       wait_status_set(STATUS_IDLE, "IDLE");
       apb_read(ADDR_DROP_COUNT, drops);
       if (drops != 0) begin
         fail($sformatf("%0d snapshots dropped with mask %02h", drops, mask));
       end
-      $display("[%0d] mask %02h ran 32 snapshots", cycle, mask);
+      $display("[%0d] mask %02h ran 32 snapshots, a capture and an evaluation", cycle, mask);
 
       // keep the buffer full under this mask
       begin
@@ -2357,7 +2369,7 @@ module mpt_tb;
     logic [31:0] flags;
     weights_t previous;
 
-    watchdog_cycles = 30000;
+    watchdog_cycles = 36000;
     bring_up();
     write_ctrl(1'b1, 7, 2, 3);
     owned_bins.delete();
@@ -2444,14 +2456,22 @@ module mpt_tb;
     wait_evals(5000);
     $display("[%0d] partial commit and second-bin refusal checked", cycle);
 
+    // replace a staged weight through an address with its low bits set
+    stage_weight(4, 9, 24'h111_111);
+    apb_write(weight_address(4, 9) | 12'h3, 32'h002A_B3CD);
+    staged_weights[24*9 +: 24] = 24'h2AB_3CD;
+    commit_weights();
+    expect_register(weight_address(4, 9) | 12'h1, 32'h002A_B3CD, "weight staged twice");
+    expect_register(ADDR_CTRL | 12'h2, 32'h0000_3271, "CTRL at 0xF02");
+
     // race staging writes and commits against a commit's copy
     begin
       int refused_stage;
       int refused_commit;
       refused_stage = 0;
       refused_commit = 0;
-      for (int round = 0; round < 6; round++) begin
-        commit_race(11 + round % 3, round % 2 == 0, refused_stage, refused_commit);
+      for (int round = 0; round < 9; round++) begin
+        commit_race(11 + round % 3, round % 3, refused_stage, refused_commit);
       end
       if (refused_stage == 0 || refused_commit == 0) begin
         fail($sformatf("COMMIT_BUSY refusals not reached: %0d staging writes and %0d commits refused",
@@ -2465,22 +2485,31 @@ module mpt_tb;
   endtask
 
   // Commit a full weight set and follow it at once with a staging write or
-  // a second commit, which must be refused while the copy runs. The bench
-  // cannot see when the copy ends, so an accepted access is checked against
-  // a STATUS read made after it.
-  task automatic commit_race(input int bin, input bit stage_next, inout int refused_stage, inout int refused_commit);
+  // a second commit, which must be refused while the copy runs, or with a
+  // weight read, which must wait and return the old or the new weight. The
+  // bench cannot see when the copy ends, so an accepted write is checked
+  // against a STATUS read made after it.
+  task automatic commit_race(input int bin, input int kind, inout int refused_stage, inout int refused_commit);
     logic [31:0] status;
-    logic [31:0] unused;
+    logic [31:0] read_data;
     logic [23:0] value;
+    logic [23:0] old_weight;
+    bit stage_next;
     bit error;
     string access_name;
     string outcome_refused;
     string outcome_accepted;
-    access_name = stage_next ? "staging write" : "second commit";
+    stage_next = (kind == 0);
+    case (kind)
+      0: access_name = "staging write";
+      1: access_name = "second commit";
+      default: access_name = "weight read";
+    endcase
     outcome_refused = "refused";
     outcome_accepted = "accepted";
 
     // stage and commit a full set
+    old_weight = weights_now(bin)[24*5 +: 24];
     for (int index = 0; index < WEIGHTS; index++) begin
       stage_weight(bin, index, random_weight(2047));
     end
@@ -2489,22 +2518,26 @@ module mpt_tb;
 
     // follow with the racing access and a STATUS read
     value = random_weight(2047);
-    if (stage_next) begin
-      apb_access(1'b1, weight_address(bin, 5), {8'h0, value}, unused, error);
-    end
-    else begin
-      apb_access(1'b1, ADDR_WEIGHT_COMMIT, 32'h0, unused, error);
-    end
+    case (kind)
+      0: apb_access(1'b1, weight_address(bin, 5), {8'h0, value}, read_data, error);
+      1: apb_access(1'b1, ADDR_WEIGHT_COMMIT, 32'h0, read_data, error);
+      default: begin
+        apb_access(1'b0, weight_address(bin, 5), 32'h0, read_data, error);
+        if (error || (read_data != {8'h0, old_weight} && read_data != {8'h0, weights_now(bin)[24*5 +: 24]})) begin
+          fail($sformatf("weight read during a commit of bin %0d gave %08h with error %0d", bin, read_data, error));
+        end
+      end
+    endcase
     read_status(status);
 
     // an access during the copy is refused, and an accepted one left no copy running
-    if (status[STATUS_COMMIT_BUSY] && !error) begin
+    if (kind != 2 && status[STATUS_COMMIT_BUSY] && !error) begin
       fail($sformatf("%s accepted before a STATUS read that shows COMMIT_BUSY", access_name));
     end
     if (!error && stage_next && !status[STATUS_STAGED]) begin
       fail($sformatf("staging write accepted after a commit but STATUS reads %08h", status));
     end
-    if (!error && !stage_next && status[STATUS_STAGED]) begin
+    if (!error && kind == 1 && status[STATUS_STAGED]) begin
       fail($sformatf("second commit accepted but STATUS reads %08h", status));
     end
     if (error) begin
