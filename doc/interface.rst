@@ -201,7 +201,8 @@ host and evaluation on the weight memory    the evaluation's 12 reads of a bin a
 ``WEIGHT_COMMIT`` and an evaluation         the commit copy and the evaluation's fetch of that bin never
                                             overlap; the bin is evaluated with all old or all new weights
 ``CAPTURE`` and updates                     the copy holds the bin after one completed update
-``CAPTURE`` and a running evaluation        the capture runs between two bins of the evaluation
+``CAPTURE`` and a running evaluation        the capture runs between two bins of the evaluation, so it
+                                            also waits while the evaluation waits on a full error queue
 start during an evaluation                  one start is kept pending; later ones merge into it
 full error queue                            the evaluation waits; no word is dropped
 snapshots before ``READY``                  passed through, neither accepted nor counted as drops
