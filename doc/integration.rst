@@ -30,15 +30,15 @@ The flow builds every view from the repository.
 Clocks and resets
 =================
 
-==========  ==========================  =================================================
-pin         frequency                   what the chip provides
-==========  ==========================  =================================================
-``clk``     133 MHz (25 MHz in scan)    one tree balanced over all eight instances; each
-                                        instance's own insertion delay is at most 2.7 ns
-``pclk``    50 MHz (25 MHz in scan)     asynchronous to ``clk``
-``rst_n``   asynchronous assertion      released synchronously inside
-``presetn`` asynchronous assertion      released synchronously inside
-==========  ==========================  =================================================
+===========  ==========================  =================================================
+pin          frequency                   what the chip provides
+===========  ==========================  =================================================
+``clk``      133 MHz (25 MHz in scan)    one tree balanced over all eight instances; each
+                                         instance's own insertion delay is at most 2.7 ns
+``pclk``     50 MHz (25 MHz in scan)     asynchronous to ``clk``
+``rst_n``    asynchronous assertion      released synchronously inside
+``presetn``  asynchronous assertion      released synchronously inside
+===========  ==========================  =================================================
 
 Each reset may be pulsed alone. The interface specification
 (*lammergeier-MPT interface*, section Resets) gives what each port does

@@ -128,14 +128,14 @@ on q. The table gives the band and the settling figures for a constant
 element value of I = Q = a on every element, where every entry's real part
 has q = ``sat((2a^2 << s_p) >>> 3, 16)``.
 
-============  ==============  ===========================================
-FORGET_SHIFT  dead band (LSB)  smallest q that moves R from zero (LSB)
-============  ==============  ===========================================
-8             128             129
-10            512             513
-12            2,048           2,049
-15            16,384          16,385
-============  ==============  ===========================================
+=============  ===============  ===========================================
+FORGET_SHIFT   dead band (LSB)  smallest q that moves R from zero (LSB)
+=============  ===============  ===========================================
+8              128              129
+10             512              513
+12             2,048            2,049
+15             16,384           16,385
+=============  ===============  ===========================================
 
 For example, with a = 64, s_p = 0 and s_f = 10, q is 1,024, so R rises from
 zero by one LSB an update and stops at 512, where q - R equals the band. With a = 16
