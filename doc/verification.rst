@@ -1,0 +1,233 @@
+===============================
+lammergeier-MPT verification
+===============================
+
+The block is verified at its ports by one self-checking testbench,
+``mpt_tb``, against a bit-exact reference model, ``mpt_model_pkg``. Both
+were written from the design plan (*lammergeier-MPT design plan*) and the
+interface specification (*lammergeier-MPT interface*), without reference to
+the RTL. The bench instantiates ``mpt`` at its default of six lanes, drives ``clk`` at
+7.518 ns and ``pclk`` at 20 ns with unrelated phases, and keeps ``scan_en``
+and ``test_mode`` low.
+
+Reference model
+===============
+
+The model holds the arithmetic of the design plan as SystemVerilog
+functions: the pair numbering, the covariance update with its product
+scaling and rounding half to even, the beam terms, the normalization with
+its reciprocal table, and the assembly of the error word. It uses 64-bit
+and wider integers throughout, so every saturation and shift is written
+out as the plan states it, and none is inherited from a hardware word
+width.
+
+At the start of every run the bench checks the model against values worked
+by hand from the plan's formulas. If one of them differs, the run fails
+before the block is driven. The normalization cases are listed below
+(P, A and E in units of 2^-23, errors in Q1.11 LSB).
+
+=============  ============  ==============  ==========  ==========  =========  ========  ========
+P              A             E               azimuth     elevation   saturated  exponent  mantissa
+=============  ============  ==============  ==========  ==========  =========  ========  ========
+2^20           -32           0               -1          0           no         20        0
+2^20           2^19          -3 * 2^18       1,024       -1,536      no         20        0
+3 * 2^20       -192          0               -1          0           no         21        512
+3 * 2^20       2^20          -2^20           682         -683        no         21        512
+1,000,000      250,000       -250,000        511         -512        no         19        929
+2^20           3 * 2^19      0               2,047       0           yes        20        0
+2^20           0             -2^20           0           -2,048      no         20        0
+2^20           2^25          0               2,047       0           yes        20        0
+=============  ============  ==============  ==========  ==========  =========  ========  ========
+
+The case P = 1,000,000 uses table entry 116 (18,035) with a nonzero low
+mantissa byte, which gives Rc = 34,359 and an azimuth of 511 rather than
+512. The full error word of one bin is also checked: with entry (0, 0) at
+16,384, sum weight 0 at 1,024 and azimuth weight 0 at -1, bin 3 with
+``BIN_SELECT`` = 5 gives global bin 29, azimuth -2, power exponent 20 and
+no flag.
+
+How the bench checks the block
+==============================
+
+The bench keeps the history of every local bin's covariance, one model
+update for each snapshot it expects the block to accept, and every
+committed version of every bin's weights. Because a live read or an
+evaluation may see any update that completes while it runs, each result is
+compared with every state that the bin passed through in that window, and
+at least one must match exactly.
+
+=============================  ===========================================================================
+output                         check
+=============================  ===========================================================================
+``snap_out``                   every snapshot repeated exactly 2 cycles after it entered, none added
+``err_out``                    foreign words delivered in order, local words equal to the model's word
+                               for one state of the bin and one weight version, words held until taken
+live covariance reads          equal to one update of the bin between the read's start and end
+capture window                 all 36 words equal to one single update of the bin
+weight reads                   equal to the committed weights
+registers                      reset values, unlisted bits zero, refusals with ``apb_pslverr``
+bus outputs                    unchanged for 0.5 ns after the inputs change, so driven from registers
+reset                          ``snap_out_tvalid``, ``err_out_valid`` and ``err_in_ready`` low in
+                               ``rst_n``, ``apb_pready`` low in ``presetn``
+=============================  ===========================================================================
+
+A watchdog stops any run that exceeds its cycle budget.
+
+Running the bench
+=================
+
+You run all bench runs through sign-off with::
+
+    make bench
+
+which calls ``signoff run signoff/mpt.toml --only lock,design,bench``. Each
+run's log is written to ``build/signoff-bench/bench/`` together with a
+command file that repeats it. A run passes when its last line is
+``BENCH PASS``, and ``BENCH FAIL`` with a reason stops it at the first
+mismatch. ``make mutants`` also runs the mutant check.
+
+To start a run from random flop and memory contents, as the gate-level
+check does, you add ``+verilator+rand+reset+2 +verilator+seed+N`` to its
+command line.
+
+Runs
+====
+
+The run is chosen with ``+test=NAME``. All eight runs together simulate
+about 1.1 ms and take a few seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 25 15
+
+   * - run
+     - what it does and checks
+     - rules of the specification
+     - review cases
+   * - ``workload``
+     - One owned snapshot every 8 cycles over all 16 bins, foreign snapshots and western words, weights committed for
+       every bin, an evaluation under full load with live reads beside it, and the error pass-through measured
+       alone. Requires an evaluation under 1,600 cycles and no drop.
+     - Snapshot bus, error chain, evaluation time
+     - R1, R11
+   * - ``resets``
+     - ``rst_n`` alone during a pending live read, a snapshot at edge 3 and a western word at edge 4 after release,
+       refusals before ``READY`` with ``STATUS`` showing nothing busy, an owned burst before ``READY`` that must not
+       count, ``presetn`` alone during a pending read with a ``START`` in the first accepted cycle, and ``rst_n``
+       during a weight commit's copy, after which the bin's weights read as cleared.
+     - Resets, first accepted cycle, refused before ``READY``
+     - R5, R6, S1
+   * - ``lanes``
+     - Refusal of every mask with four lanes or fewer. Under each five-lane mask, full-rate traffic without a drop, a
+       capture and an evaluation of a bin updated every 8 cycles, a whole bin read back and a burst with its drops
+       counted exactly. Then ``LANE_ENABLE`` retried after ``ENABLE`` falls with two snapshots buffered, and exact
+       drop counts over three bursts with a clearing write between them.
+     - ``LANE_ENABLE``, ``DROP_COUNT``, address map
+     - R1, R4
+   * - ``arith``
+     - Shift extremes with saturating inputs, the dead band for ``FORGET_SHIFT`` 8 to 15 at three levels,
+       ``FORGET_SHIFT`` written at each cycle of a snapshot, and ``BIN_SELECT`` changed with owned snapshots of both
+       values before, during and after the write.
+     - Covariance update, forgetting dead band, ``CTRL``
+     - R4, R7
+   * - ``eval``
+     - Zero weights, y rounded at its boundary in every element with unit weights 1, j and -1, negative power,
+       saturated errors, a bin updated every 8 cycles, pending and merged starts, automatic starts, ``BIN_SELECT``
+       changed during an evaluation, and 28 unsaturated error words whose A/P and E/P are exact fractions k/16.
+     - Beam terms, normalization, error word, ``EVAL_CTRL``, ``EVAL_INTERVAL``
+     - S4, S5
+   * - ``chain``
+     - Lone western words, random back-pressure with western words, a full local queue with ``err_out`` held, and
+       the turns taken when it drains.
+     - Error chain, full error queue
+     - S5
+   * - ``capture``
+     - Captures under full load, a capture held behind a stalled evaluation with its refusals, commits as the
+       evaluation reaches their bin, a partial commit, staging refused for a second bin, a staged weight written
+       twice, the two low address bits ignored, and staging writes and second commits refused while a commit
+       copies, with weight reads answered meanwhile.
+     - ``CAPTURE``, ``WEIGHT_COMMIT``, shared resources
+     - R3, S2, S3
+   * - ``sharing``
+     - A live read, and then an evaluation start, stepped through every cycle of a snapshot of a bin updated every
+       8 cycles.
+     - Bank port sharing, evaluation fetch
+     - R2, S4
+
+Counting updates
+----------------
+
+Where the outcome of a snapshot is free within a window, the bench counts
+what the block did instead of predicting it. A bin is first set to zero by
+a zero snapshot at ``FORGET_SHIFT`` 0 and then fed the full-scale snapshot
+I = Q = 511 at ``FORGET_SHIFT`` 15. Every real part then rises by exactly
+one LSB for each snapshot taken, so entry (b, 0) reads the number of
+accepted snapshots. ``lanes`` uses this count to check ``DROP_COUNT``
+exactly, and ``arith`` uses it to check that the snapshots sent during a
+``BIN_SELECT`` write were taken with a single switch from the old value to
+the new one.
+
+Unsaturated errors
+------------------
+
+For the unsaturated words, each bin's difference weights are k/16 of its
+sum weights, with the sum weights multiples of 16. A and E are then exactly
+k/16 of P for any covariance, so the errors must be k * 128 or up to 2 LSB
+below it, because the table-seeded reciprocal is slightly low. The bench
+checks this bound in addition to the model's exact word, and chooses sum
+weights that give the bin's covariance a power above 2^20.
+
+Figures
+=======
+
+The ``workload`` run prints these figures, which sign-off collects.
+
+===============================  ======  ========================================
+figure                           result  requirement
+===============================  ======  ========================================
+``eval_cycles``                  1,037   under 1,600
+``snapshot_interval_cycles``     8       one owned snapshot every 8 cycles
+``dropped_snapshots``            0       none
+``snapshot_passthrough_cycles``  2       at most 3, identical in every instance
+``error_passthrough_cycles``     2       at most 3, identical in every instance
+===============================  ======  ========================================
+
+Every run ends with the number of snapshots repeated and accepted, the
+local error words checked and the APB accesses made.
+
+Mutants
+=======
+
+``make mutants`` draws 30 mutants over all modules and 20 in control logic
+and runs all eight runs on each. In the last draw, 28 of the 30 and all 20
+were caught, against bars of 26 and 14. Two survive, and no printed event of
+any run moves by even one cycle under either of them.
+
+- ``u_update.u_crossbar.eval_clear[3]`` stuck at 1 lets an evaluation read
+  of bank 3 be granted in the cycle that port B writes the same row. The
+  kit's memory model returns the old word for such a read, and the fetch
+  buffer discards a read that a write of its entry overtook, so no run
+  shows it.
+- ``served[4]`` stuck at 1 in the scheduler's ``emptied`` logic was run
+  under every five-lane mask with full-rate traffic, bursts, captures and
+  evaluations, and changed nothing that the ports show.
+
+What is not tested
+==================
+
+- ``DROP_COUNT`` saturation at 65,535, which needs about 65,000 drops.
+- A ``DROP_COUNT`` write in the same cycle as a drop, whose outcome the
+  interface specification does not give.
+- A ``BIN_SELECT`` change while a start is pending. The bench records the
+  value when ``START`` is written, and the specification does not say
+  whether a pending evaluation samples it then or when it begins.
+- Seven lanes, since the bench does not override the lane count.
+- The exact cycle at which an error word or a capture finishes. Only the
+  evaluation time bound is checked.
+- A port A read of the row that port B writes in the same cycle. With the
+  kit's memory model such a read returns the old word, which the fetch
+  buffer discards, so no port shows it. It is left to the assertion in the
+  bank wrapper.
+- Scan shift and ``test_mode``, which the bench holds low.
+- The clearing of the weight staging rows after ``rst_n``, because a commit
+  copies only written weights.
