@@ -29,12 +29,20 @@ Figure at the slow corner          Run 003       Run 004
 Setup worst slack                  -0.59 ns      +0.16 ns
 Setup total negative slack         -9.07 ns      0.00 ns
 Hold worst slack, ideal clocks     -0.28 ns      -0.69 ns
+Hold worst slack at fast           (not split)   -0.29 ns
 Utilization after placement        58.1%         58.0%
 =================================  ============  ===========
 
 Hold was read at the slow corner before the tree, where the memories' input
-hold of up to 1.05 ns dominates. The fast corner was not timed in this run.
-The clock tree and hold repair come later.
+hold of up to 1.05 ns dominates. A second session loaded the fast-corner
+libraries alone on the same database::
+
+    worst slack min -0.29
+    tns min -23.45
+    u_weight_store.u_weight_mem.u_ram/A_DIN[15] (RM_IHPSG13_1P_256x64_c2_bm_bist)    0.41    0.13   -0.29 (VIOLATED)
+
+so hold at the fast corner before the tree is -0.29 ns, all on memory data
+inputs as planned. The clock tree and hold repair come later.
 
 Global route from placement
 ---------------------------
