@@ -27,7 +27,7 @@ Figures come from the runs named beside them; run numbers refer to
 | --- | --- | --- | --- | --- |
 | core clock, setup at slow with 5% OCV | 7.518 ns, slack >= 0 | +0.16 ns after placement, ideal clocks | run 004, 2769fe5 | open: no tree or routing yet |
 | APB clock, setup at slow | 20 ns, slack >= 0 | +5.5 ns after placement | run 003, 9033f22 | open: no tree or routing yet |
-| hold at fast | slack >= 0 | not measured with a tree | | open |
+| hold at fast | slack >= 0 | -0.29 ns after placement, ideal clocks, on memory data inputs before hold repair | run 004, 2769fe5 | open: no tree or hold repair yet |
 | snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench, 253e223 | met on RTL |
 | error pass-through | <= 3 cycles | 2 cycles | bench, 253e223 | met on RTL |
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench, 253e223 | met on RTL |
