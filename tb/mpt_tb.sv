@@ -336,7 +336,7 @@ module mpt_tb;
       fail($sformatf("error word of bin %0d is %012h at cycle %0d, model gives %012h (%0d candidates, updates %0d to %0d)",
                      bin, word, now, expected, candidates, first, last));
     end
-    if (matched_version == ratio_version[bin]) begin
+    if (found && matched_version == ratio_version[bin]) begin
       check_ratio_word(bin, word);
     end
     eval_word_cycle[bin] = now;
