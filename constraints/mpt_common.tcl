@@ -45,17 +45,16 @@ set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max $apb_delay $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
-# South edge, 40% of the period
+# South edge scan ports, 40% of the period
 # Chains 0 to 6 shift on clk and chain 7 on pclk.
-set core_south [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set apb_south [get_ports {presetn scan_in[7]}]
-set_input_delay {*}$core_clock -max $core_budget $core_south
-set_input_delay {*}$core_clock -min 0.0 $core_south
+set_input_delay {*}$core_clock -max $core_budget $core_scan_in
+set_input_delay {*}$core_clock -min 0.0 $core_scan_in
 set_output_delay {*}$core_clock -max $core_budget $core_scan_out
 set_output_delay {*}$core_clock -min 0.0 $core_scan_out
-set_input_delay {*}$apb_clock -max $apb_budget $apb_south
-set_input_delay {*}$apb_clock -min 0.0 $apb_south
+set_input_delay {*}$apb_clock -max $apb_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_clock -max $apb_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 

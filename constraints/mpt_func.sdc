@@ -24,8 +24,10 @@ source constraints/mpt_common.tcl
 
 # Reset inputs
 # Both resets are asserted asynchronously and released through a synchronizer
-# in their own domain, so each is bounded by its own clock's period and not
-# hold checked.
+# in their own domain. Each is bounded by its own clock's period from the pin,
+# with no input delay, because a delay referred to the mean clock arrival
+# would add the tree's latency to a path that no clock launches. Hold is not
+# checked.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $apb_period -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -15,3 +15,10 @@ create_clock -name pclk -period $apb_period [get_ports pclk]
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 
 source constraints/mpt_common.tcl
+
+# Resets, 40% of the period
+# The bypassed resets are driven by the tester like any other input.
+set_input_delay {*}$core_clock -max $core_budget [get_ports rst_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+set_input_delay {*}$apb_clock -max $apb_budget [get_ports presetn]
+set_input_delay {*}$apb_clock -min 0.0 [get_ports presetn]
