@@ -77,9 +77,14 @@ nearest, for a setup skew of 1.73 ns::
 
 Both miss the specification's 2.7 ns insertion and 0.6 ns skew. The repair
 after the tree inserted 1,315 hold buffers and left setup at -1.46 ns on 781
-endpoints, all recovery checks from the core reset synchronizer::
+endpoints, led by reset pins::
 
     final |       0 |     336 |       31 |      0 |     0 |    +0.2% |   -1.464 |     -108.8 |     -805.6 |    781 | u_eval.word_count\[1\]$_DFFE_PN0P_/RESET_B
+
+These were the paths from ``rst_n`` through the test bypass of the reset
+synchronizer, which the flow times because it leaves ``test_mode`` free.
+Their input delay counted from the mean clock arrival after the tree, so the
+7.518 ns bound on ``rst_n`` absorbed the tree's latency (run 005 has the fix).
 
 Global route
 ------------
