@@ -9,21 +9,21 @@ routing was not started, and nothing was extracted.
 Synthesis and floorplan
 -----------------------
 
-============================================  ==========
-Item                                          Value
-============================================  ==========
-Cells as synthesized                             129,742
-Buffers and tie cells                             66,181
-Logic cells without buffers and ties              63,554
-Flip-flops                                         9,454
-Clock gates                                          191
-Core                                          1600.32 x 2082.78 um
-Die                                           1620.48 x 2105.46 um
-Utilization at the start                           51.9%
-Band between the stacks                       707.8 to 1568.7 um
-Channels                                      55.1 to 55.8 um
-Utilization after placement                        58.1%
-============================================  ==========
+====================================  ====================
+Item                                  Value
+====================================  ====================
+Cells as synthesized                  129,742
+Buffers and tie cells                 66,181
+Logic cells without buffers and ties  63,554
+Flip-flops                            9,454
+Clock gates                           191
+Core                                  1600.32 x 2082.78 um
+Die                                   1620.48 x 2105.46 um
+Utilization at the start              51.9%
+Band between the stacks               707.8 to 1568.7 um
+Channels                              55.1 to 55.8 um
+Utilization after placement           58.1%
+====================================  ====================
 
 The logic is about twice the planned 32,000 cells, so the core is 16% wider
 and taller than the plan's 1,380 by 1,795 um, and the band is 861 um tall
@@ -41,24 +41,24 @@ Timing after placement
 Timed with the functional constraints, placement parasitics and ideal
 clocks:
 
-===========================================  =========
-Figure                                       Value
-===========================================  =========
-Setup worst slack, slow corner               -0.59 ns
-Setup total negative slack, slow corner      -9.07 ns
-Hold worst slack, fast corner                -0.28 ns
-Hold worst slack, both corners               -0.67 ns
-===========================================  =========
+=======================================  ========
+Figure                                   Value
+=======================================  ========
+Setup worst slack, slow corner           -0.59 ns
+Setup total negative slack, slow corner  -9.07 ns
+Hold worst slack, fast corner            -0.28 ns
+Hold worst slack, both corners           -0.67 ns
+=======================================  ========
 
-=====================================================  ==========================================  ========
-Start                                                  End                                         Slack
-=====================================================  ==========================================  ========
-``u_eval.g_unit[0].u_cmac.u_k3.product[2]``            ``u_eval.g_unit[0].u_cmac.sum_real[35]``    -0.59 ns
-(CMAC 0 product)                                       ``u_eval.g_unit[0].u_cmac.u_k1.partial[50]``  -0.58 ns
-(CMAC 1 product)                                       ``u_eval.g_unit[1].u_cmac.sum_real[35]``    -0.54 ns
-(lane 4 update)                                        ``u_update.u_lane[4].u_pipeline.write_data[21]``  -0.20 ns
-(evaluation result)                                    ``u_eval.power[35]``                        -0.20 ns
-=====================================================  ==========================================  ========
+===========================================  ================================================  ========
+Start                                        End                                               Slack
+===========================================  ================================================  ========
+``u_eval.g_unit[0].u_cmac.u_k3.product[2]``  ``u_eval.g_unit[0].u_cmac.sum_real[35]``          -0.59 ns
+(CMAC 0 product)                             ``u_eval.g_unit[0].u_cmac.u_k1.partial[50]``      -0.58 ns
+(CMAC 1 product)                             ``u_eval.g_unit[1].u_cmac.sum_real[35]``          -0.54 ns
+(lane 4 update)                              ``u_update.u_lane[4].u_pipeline.write_data[21]``  -0.20 ns
+(evaluation result)                          ``u_eval.power[35]``                              -0.20 ns
+===========================================  ================================================  ========
 
 The worst path is a 60-level carry chain from a product register into the
 CMAC accumulator. The hold misses before the tree are on the memories' data
@@ -98,16 +98,16 @@ Global route stopped with a total overflow of 1,320::
     Total          2004822        756419           37.73%             4 /  5 / 1320
     [ERROR GRT-0116] Global routing finished with congestion.
 
-=============================================  ========
-Region                                         Overflow
-=============================================  ========
-Over bank 3                                         734
-Over bank 4                                         555
-Channel between banks 4 and 3                        17
-Stack edges                                          12
-Channel between banks 2 and 1                         1
-Channel between banks 5 and 4, west mouth             1
-=============================================  ========
+=========================================  ========
+Region                                     Overflow
+=========================================  ========
+Over bank 3                                734
+Over bank 4                                555
+Channel between banks 4 and 3              17
+Stack edges                                12
+Channel between banks 2 and 1              1
+Channel between banks 5 and 4, west mouth  1
+=========================================  ========
 
 Of the 1,253 markers over the two memories, 1,123 are vertical, on grid
 cells with no vertical capacity at all, since the memories block Metal1 to

@@ -20,18 +20,18 @@ floorplan scripts:
 Results
 -------
 
-===============================================  ===============  ===============
-Figure                                           Run 003          Run 005
-===============================================  ===============  ===============
-Utilization after placement                      58.1%            58.1%
-Setup worst slack after placement, slow          -0.59 ns         -0.71 ns
-Setup total negative slack after placement       -9.07 ns         -4.67 ns
-Hold worst slack after placement, fast           -0.28 ns         -0.26 ns
-Clock latency, shortest to longest               2.36 to 3.92 ns  1.38 to 3.65 ns
-Hold buffers from the repair after the tree      1,315            1,066
-Global route overflow after the tree             1,320            0
-Global route wire length                         7,018,596 um     6,616,101 um
-===============================================  ===============  ===============
+===========================================  ===============  ===============
+Figure                                       Run 003          Run 005
+===========================================  ===============  ===============
+Utilization after placement                  58.1%            58.1%
+Setup worst slack after placement, slow      -0.59 ns         -0.71 ns
+Setup total negative slack after placement   -9.07 ns         -4.67 ns
+Hold worst slack after placement, fast       -0.28 ns         -0.26 ns
+Clock latency, shortest to longest           2.36 to 3.92 ns  1.38 to 3.65 ns
+Hold buffers from the repair after the tree  1,315            1,066
+Global route overflow after the tree         1,320            0
+Global route wire length                     7,018,596 um     6,616,101 um
+===========================================  ===============  ===============
 
 Global route converged after 11 of its extra iterations, in 85 s::
 
@@ -70,15 +70,15 @@ Timing after the tree
 With the corrected constraints, propagated clocks and placement parasitics,
 on the database after the tree and its repair:
 
-===================================================  =================================================  ========
-Start                                                End                                                Slack
-===================================================  =================================================  ========
-``u_eval.g_unit[0].u_cmac.u_k3.product[2]``          ``u_eval.g_unit[0].u_cmac.sum_real[35]``           -0.85 ns
-``u_eval.g_unit[0].u_cmac.u_k3.product[2]``          ``u_eval.g_unit[0].u_cmac.sum_real[34]``           -0.80 ns
-``u_update.u_crossbar.g_band[2].write_row[2]``       ``u_eval.u_fetch.g_bank[2].g_slot[1]...u_gate/GATE``  -0.63 ns
-``u_eval.g_unit[1].u_cmac.u_k3.product[0]``          ``u_eval.g_unit[1].u_cmac.sum_real[35]``           -0.56 ns
-``snap_in_tdata[4]`` (hold, fast)                    ``u_ingest.west_data[4]``                          +0.04 ns
-===================================================  =================================================  ========
+==============================================  ====================================================  ========
+Start                                           End                                                   Slack
+==============================================  ====================================================  ========
+``u_eval.g_unit[0].u_cmac.u_k3.product[2]``     ``u_eval.g_unit[0].u_cmac.sum_real[35]``              -0.85 ns
+``u_eval.g_unit[0].u_cmac.u_k3.product[2]``     ``u_eval.g_unit[0].u_cmac.sum_real[34]``              -0.80 ns
+``u_update.u_crossbar.g_band[2].write_row[2]``  ``u_eval.u_fetch.g_bank[2].g_slot[1]...u_gate/GATE``  -0.63 ns
+``u_eval.g_unit[1].u_cmac.u_k3.product[0]``     ``u_eval.g_unit[1].u_cmac.sum_real[35]``              -0.56 ns
+``snap_in_tdata[4]`` (hold, fast)               ``u_ingest.west_data[4]``                             +0.04 ns
+==============================================  ====================================================  ========
 
 Setup totals -15.0 ns at the slow corner. Hold holds at both corners after
 the 1,066 hold buffers. The reset synchronizer's recovery paths keep 4.5 ns.
