@@ -25,14 +25,14 @@ Figures come from the runs named beside them; run numbers refer to
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
-| core clock, setup at slow with 5% OCV | 7.518 ns, slack >= 0 | +0.16 ns after placement, ideal clocks | run 004, 2769fe5 | open: no tree or routing yet |
+| core clock, setup at slow with 5% OCV | 7.518 ns, slack >= 0 | +0.16 ns after placement, ideal clocks; -0.85 ns after the stock tree on the older RTL | runs 004 (2769fe5) and 005 (9033f22) | open: no routing yet |
 | APB clock, setup at slow | 20 ns, slack >= 0 | +5.5 ns after placement | run 003, 9033f22 | open: no tree or routing yet |
-| hold at fast | slack >= 0 | -0.29 ns after placement, ideal clocks, on memory data inputs before hold repair | run 004, 2769fe5 | open: no tree or hold repair yet |
+| hold at fast | slack >= 0 | +0.04 ns after the stock tree and hold repair (1,066 hold buffers), before routing | run 005, 9033f22 | open: not routed or extracted |
 | snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench, 253e223 | met on RTL |
 | error pass-through | <= 3 cycles | 2 cycles | bench, 253e223 | met on RTL |
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench, 253e223 | met on RTL |
 | 16-bin evaluation | < 1,600 cycles | 1,038 cycles at full load | bench, 8e43c4c | met on RTL |
-| clock insertion and skew | <= 2.7 ns, <= 0.6 ns | 3.92 ns and 1.73 ns with the stock tree | run 003 | open |
+| clock insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.38 to 3.65 ns and 2.27 ns with the stock tree | run 005, 9033f22 | open: needs a planned trunk |
 | outline | 1.3 tall to 1 wide, 52% at the start | 1,615 x 2,100 um core, 51.9% | run 004 | met at floorplan |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check, run 004 | met at placement |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | floorplan check, run 004 | met at placement |
@@ -45,11 +45,12 @@ Figures come from the runs named beside them; run numbers refer to
 
 The RTL is complete at six lanes, and all eight testbench runs pass on it,
 as do coverage and the mutant draw. The design has been placed with setup met
-at the slow corner before the clock tree. Still open: the clock tree (the
-stock tree misses the insertion and skew targets), global routing after the
-tree (nets from the lower south channels cross banks 3 and 4 and overflow
-there), detailed routing, GDS, the full `signoff` run and the project's own
-scan shift, four-state, insertion and model checks. The open items of the
+at the slow corner before the clock tree, and global routing after the stock
+tree finished with no overflow once each memory's own cells were packed in
+front of its pins (run 005). Still open: a planned clock tree (the stock
+tree misses the insertion and skew targets), setup after the tree, detailed
+routing, GDS, the full `signoff` run and the project's own scan shift,
+four-state, insertion and model checks. The open items of the
 full run are listed in `signoff/pending` once it has run.
 
 ## Layout of the repository
