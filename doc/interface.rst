@@ -133,8 +133,10 @@ zero except ``LANE_ENABLE``.
     ``ENABLE`` lets owned snapshots into the buffer. ``BIN_SELECT``,
     ``FORGET_SHIFT`` and ``PRODUCT_SHIFT`` are sampled when a snapshot is
     accepted and travel with it, so a write never splits a snapshot. A
-    ``BIN_SELECT`` write takes effect for the next snapshot sampled on
-    ``snap_in`` after the write completes.
+    ``BIN_SELECT`` write takes effect for every snapshot sampled on
+    ``snap_in`` after its APB access completes. Snapshots sampled during the
+    access may be judged with either value, but once one uses the new value
+    every later one does.
 
 ``LANE_ENABLE``
     A write is refused when fewer than five bits are set among the L lanes,
@@ -143,7 +145,9 @@ zero except ``LANE_ENABLE``.
 
 ``EVAL_CTRL``
     Writing 1 to ``START`` starts an evaluation, or marks one pending if an
-    evaluation is running. Further starts while one is pending are merged
+    evaluation is running. Each evaluation samples ``BIN_SELECT`` when it
+    begins, so a pending one uses the value current when the running one
+    ends. Further starts while one is pending are merged
     into it. The pending evaluation begins when the running one has written
     its last word into the queue. Automatic starts from ``EVAL_INTERVAL``
     follow the same rule.
@@ -168,9 +172,12 @@ zero except ``LANE_ENABLE``.
     overlaps the evaluation's fetch of that bin's weights, so each evaluated
     bin uses either all old or all new weights. ``STATUS.COMMIT_BUSY`` is 1
     during the copy, and staging writes and ``WEIGHT_COMMIT`` writes are
-    refused while it is. A commit with no flag set does nothing. Writing a
-    staged weight again replaces it. Weight reads are never refused after
-    ``READY``; they wait for the memory.
+    refused while it is. A commit with no flag set does nothing and leaves
+    ``COMMIT_BUSY`` at 0. Writing a staged weight again replaces it. The
+    staged bin field keeps the bin of the last accepted staging write.
+    Weight reads are never refused after ``READY``. They wait for the
+    memory, so a read of a weight that a commit is copying returns either
+    the old or the new value.
 
 ``STATUS``
     ``READY`` rises when the clear after ``rst_n`` has finished. ``STAGED``
@@ -179,6 +186,7 @@ zero except ``LANE_ENABLE``.
 
 ``DROP_COUNT``
     Counts owned snapshots dropped because the buffer was full, up to 65,535.
+    A drop in the same cycle as the clearing write is not counted.
 
 Refused before ``READY``
     Memory accesses, ``CAPTURE``, ``WEIGHT_COMMIT`` and a ``START`` of 1 are
