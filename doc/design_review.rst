@@ -79,21 +79,21 @@ Findings of the first review
      - medium
      - The rule counts logic cells without buffers and ties. L = 7 stays allowed, and the floorplan is redrawn if it
        is chosen.
-     - first synthesis of L = 6 and L = 7 (run record)
+     - run 002 (first synthesis at L = 6 and 7)
    * - R9
      - With write multiplexers beside each bank, the channel of bank 0 would carry about 305 wires, about 70% of its
        Metal3 and Metal5 tracks.
      - high
      - The write and read-row multiplexers are registered at the band end, so about 52 wires go up to each bank and
        32 come back.
-     - global route congestion report (run record)
+     - runs 003 to 005 (global-route congestion by region)
    * - R10
      - Macro inputs need about 1 ns of hold at the slow corner and 0.45 ns at the fast one. A register beside the pin
        misses hold on about 430 pins.
      - high
      - Registers that drive macro inputs sit in the band, and hold is repaired at both corners. One or two delay cells
        a pin are budgeted.
-     - hold into macro pins after the clock tree (run record)
+     - run 005 (hold after the tree, 1,066 hold buffers); routed check open
    * - R11
      - Without reading ahead, a 16-bin evaluation at full load takes 1,110 to 1,200 cycles.
      - medium
@@ -103,7 +103,7 @@ Findings of the first review
      - The south stack alone is 695 um tall, so the clock trunk from the south pin to the band is at least 0.7 mm.
      - low
      - The clock budget uses 0.7 mm.
-     - insertion delay measurement after the clock tree (run record)
+     - insertion measurement after the planned tree (open)
 
 Findings of the second review
 =============================
