@@ -31,6 +31,11 @@ The sign-off steps of the rehearsal printed::
     PASS  exceptions   3 of 3 items passed, 75 s
     PASS  sdc          21 of 21 items passed, 75 s
 
+A second rehearsal on commit ``8611e33``, which adds the functional reset
+bounds of the constraints, also ended with exit code 0. After detailed
+placement it gave a setup worst slack of +0.25 ns with no negative total,
+a hold worst slack of -0.69 ns before the tree, and 58.0% utilization.
+
 The floorplan check passed on the placed database and failed, as it must,
 on the planted faults. The lock check printed N/A because the clone had no
 locked folder beside it. No clock tree or routing was run.

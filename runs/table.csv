@@ -6,3 +6,4 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 004,2769fe5,global route after placement (no tree),64760,1615 x 2100,51.9,58.0,0.16,0.00,-0.29 (fast; ideal clocks),1,not run,1966250,004-placement-after-rtl-timing-fixes.rst
 005,9033f22,global route,63554,1600 x 2083,51.9,58.1,-0.71,-4.67,-0.26,0,not run,1936364,005-memory-cells-and-channels.rst
 006,1d2ffe7,detailed placement (CI rehearsal),,,,58.0,0.05,0.00,-0.69 (both corners; ideal clocks),,not run,,006-ci-rehearsal.rst
+006,8611e33,detailed placement (CI rehearsal),,,,58.0,0.25,0.00,-0.69 (both corners; ideal clocks),,not run,,006-ci-rehearsal.rst

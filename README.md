@@ -25,7 +25,7 @@ Figures come from the runs named beside them; run numbers refer to
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
-| core clock, setup at slow with 5% OCV | 7.518 ns, slack >= 0 | +0.05 ns after placement, ideal clocks; -0.85 ns after the stock tree on older RTL | runs 006 (1d2ffe7) and 005 (9033f22) | open: no routing yet |
+| core clock, setup at slow with 5% OCV | 7.518 ns, slack >= 0 | +0.25 ns after placement, ideal clocks; -0.85 ns after the stock tree on older RTL | runs 006 (8611e33) and 005 (9033f22) | open: no routing yet |
 | APB clock, setup at slow | 20 ns, slack >= 0 | +5.5 ns after placement | run 003, 9033f22 | open: no tree or routing yet |
 | hold at fast | slack >= 0 | +0.04 ns after the stock tree and hold repair (1,066 hold buffers), before routing | run 005, 9033f22 | open: not routed or extracted |
 | snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench, 253e223 | met on RTL |
