@@ -28,10 +28,10 @@ Figures come from the runs named beside them; run numbers refer to
 | core clock, setup at slow with 5% OCV | 7.518 ns, slack >= 0 | +0.25 ns after placement, ideal clocks; -0.85 ns after the stock tree on older RTL | runs 006 (8611e33) and 005 (9033f22) | open: no routing yet |
 | APB clock, setup at slow | 20 ns, slack >= 0 | +5.5 ns after placement | run 003, 9033f22 | open: no tree or routing yet |
 | hold at fast | slack >= 0 | +0.04 ns after the stock tree and hold repair (1,066 hold buffers), before routing | run 005, 9033f22 | open: not routed or extracted |
-| snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench, 253e223 | met on RTL |
-| error pass-through | <= 3 cycles | 2 cycles | bench, 253e223 | met on RTL |
-| snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench, 253e223 | met on RTL |
-| 16-bin evaluation | < 1,600 cycles | 1,038 cycles at full load | bench, 8e43c4c | met on RTL |
+| snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench, 8611e33 | met on RTL |
+| error pass-through | <= 3 cycles | 2 cycles | bench, 8611e33 | met on RTL |
+| snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench, 8611e33 | met on RTL |
+| 16-bin evaluation | < 1,600 cycles | 1,037 cycles at full load | bench, 8611e33 | met on RTL |
 | clock insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.38 to 3.65 ns and 2.27 ns with the stock tree | run 005, 9033f22 | open: needs a planned trunk |
 | outline | 1.3 tall to 1 wide, 52% at the start | 1,615 x 2,100 um core, 51.9% | run 004 | met at floorplan |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check, run 004 | met at placement |
@@ -44,7 +44,8 @@ Figures come from the runs named beside them; run numbers refer to
 ## Status
 
 The RTL is complete at six lanes, and all eight testbench runs pass on it,
-as do coverage and the mutant draw. The design has been placed with setup met
+as do coverage (99.6% of lines, 98.7% of branches) and the mutant draw
+(28 of 30, and 20 of 20 in control logic) at commit 8611e33. The design has been placed with setup met
 at the slow corner before the clock tree, and global routing after the stock
 tree finished with no overflow once each memory's own cells were packed in
 front of its pins (run 005). Still open: a planned clock tree (the stock
