@@ -12,10 +12,12 @@ weight memory.
 
 ![placed layout](doc/layout.png)
 
-Placed layout of run 004 (commit 2769fe5), drawn by `make picture`: banks 0 to 2 in the north stack, banks 3 to 5 and
-the weight memory in the south stack, lanes (blue), crossbar registers
-(orange), evaluation unit (red), ingest (green), error chain (purple), host
-side (pink), unnamed gates grey.
+Placed layout of run 006 (commit 8611e33), drawn by `make picture` from
+the placed database: banks 0 to 2 in the north stack, banks 3 to 5 and the
+weight memory in the south stack, each with its capture registers packed in
+front of its pins. Registers are coloured by unit: lanes (blue), scheduler
+(cyan), crossbar (orange), evaluation unit (red), ingest (green), error
+chain (purple), host side (pink). Unnamed gates are grey.
 
 ## Targets and results
 
