@@ -22,11 +22,11 @@ early: place
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
 
 # Continuous integration: bench and mutants, flow through global placement,
-# floorplan and scan targets, early sign-off
-ci test: mutants check-floorplan check-floorplan-fails early
+# floorplan and scan targets, early sign-off, four-state reset simulation
+ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails early
 
-# Full sign-off from a clean checkout
-signoff: final
+# Full sign-off from a clean checkout, with the project's own checks
+signoff: final fourstate
 	signoff run $(CONFIG)
 
 clean:
@@ -37,3 +37,15 @@ picture:
 	MPT_DATABASE=$(FLOW_RESULTS)/3_place.odb MPT_DUMP=build/layout_dump.txt \
 	  openroad -threads 1 -exit -no_splash -no_init scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/layout_dump.txt doc/layout.png 420
+
+# Four-state reset simulation, and its case without a reset that must fail
+.PHONY: fourstate fourstate-fails
+fourstate:
+	scripts/fourstate.sh
+
+fourstate-fails:
+	@if scripts/fourstate.sh +skip_reset; then \
+	  echo "fourstate-fails: unknown outputs without a reset were not detected"; exit 1; \
+	else \
+	  echo "fourstate-fails: unknown outputs without a reset were detected"; \
+	fi

@@ -39,6 +39,7 @@ Figures come from the runs named beside them; run numbers refer to
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check, run 004 | met at placement |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | floorplan check, run 004 | met at placement |
 | scan | full scan, 8 chains, gated clocks | 8 chains stitched (7 on clk, 1 on pclk) | floorplan check, run 003 | open: no shift simulation yet |
+| control outputs after reset | none unknown in a four-state simulation | none unknown in 400 cycles after reset | `make fourstate`, elaborated RTL in Icarus | met on RTL; netlist not yet |
 | static IR drop | <= 3% per rail | not run | | open |
 | timing models | within 3% or 50 ps of the netlist | not built | | open |
 | cells | about 32,000 | 64,760 logic cells (L = 6) | run 004 | over the estimate; inside the sign-off size bar |
@@ -53,7 +54,8 @@ tree finished with no overflow once each memory's own cells were packed in
 front of its pins (run 005). Still open: a planned clock tree (the stock
 tree misses the insertion and skew targets), setup after the tree, detailed
 routing, GDS, the full `signoff` run and the project's own scan shift,
-four-state, insertion and model checks. The open items of the
+insertion and model checks. The four-state reset simulation runs on the
+elaborated RTL and is part of CI. The open items of the
 full run are listed in `signoff/pending` once it has run.
 
 ## Layout of the repository
@@ -84,10 +86,11 @@ counts as signed off.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: bench, coverage and mutants through `signoff`, the flow through placement, the floorplan and scan check with its planted-fault case, and early sign-off on the placed database |
+| `make test` | the CI test: bench, coverage and mutants through `signoff`, the four-state reset simulation and its failing case, the flow through placement, the floorplan and scan check with its planted-fault case, and early sign-off on the placed database |
 | `make bench` | all testbench runs on the RTL |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make signoff` | the whole flow to GDS and the full `signoff` run |
+| `make fourstate` | four-state reset simulation in Icarus (`make fourstate-fails` shows that a run without reset fails) |
 | `make picture` | redraws `doc/layout.png` from the latest placed database |
 
 `build/` holds every result and is never committed.
