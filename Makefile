@@ -26,7 +26,7 @@ early: place
 ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails early
 
 # Full sign-off from a clean checkout, with the project's own checks
-signoff: final fourstate
+signoff: final fourstate insertion
 	signoff run $(CONFIG)
 
 clean:
@@ -49,3 +49,9 @@ fourstate-fails:
 	else \
 	  echo "fourstate-fails: unknown outputs without a reset were detected"; \
 	fi
+
+# Clock insertion and skew at the slow corner after the tree
+.PHONY: insertion
+insertion: cts
+	MPT_DATABASE=$(FLOW_RESULTS)/4_cts.odb MPT_SDC=$(FLOW_RESULTS)/4_cts.sdc \
+	  openroad -threads 4 -exit -no_splash -no_init scripts/clock_insertion.tcl

@@ -7,3 +7,4 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 005,9033f22,global route,63554,1600 x 2083,51.9,58.1,-0.71,-4.67,-0.26,0,not run,1936364,005-memory-cells-and-channels.rst
 006,1d2ffe7,detailed placement (CI rehearsal),,,,58.0,0.05,0.00,-0.69 (both corners; ideal clocks),,not run,,006-ci-rehearsal.rst
 006,8611e33,detailed placement (CI rehearsal),,,,58.0,0.25,0.00,-0.69 (both corners; ideal clocks),,not run,,006-ci-rehearsal.rst
+007,2673245,clock tree (stock),,,,63.5,,,,,not run,,007-stock-tree-insertion.rst

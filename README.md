@@ -34,7 +34,7 @@ Figures come from the runs named beside them; run numbers refer to
 | error pass-through | <= 3 cycles | 2 cycles | bench, 8611e33 | met on RTL |
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench, 8611e33 | met on RTL |
 | 16-bin evaluation | < 1,600 cycles | 1,037 cycles at full load | bench, 8611e33 | met on RTL |
-| clock insertion and skew | <= 2.7 ns, <= 0.6 ns | 1.38 to 3.65 ns and 2.27 ns with the stock tree | run 005, 9033f22 | open: needs a planned trunk |
+| clock insertion and skew | <= 2.7 ns, <= 0.6 ns | 3.60 ns and 0.52 ns with the stock tree, memory clock pins included | run 007, 2673245, `make insertion` | open: needs a planned trunk |
 | outline | 1.3 tall to 1 wide, 52% at the start | 1,615 x 2,100 um core, 51.9% | run 004 | met at floorplan |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check, run 004 | met at placement |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | floorplan check, run 004 | met at placement |
@@ -91,6 +91,7 @@ counts as signed off.
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make signoff` | the whole flow to GDS and the full `signoff` run |
 | `make fourstate` | four-state reset simulation in Icarus (`make fourstate-fails` shows that a run without reset fails) |
+| `make insertion` | clock insertion delay and skew at the slow corner over every register and memory clock pin |
 | `make picture` | redraws `doc/layout.png` from the latest placed database |
 
 `build/` holds every result and is never committed.
