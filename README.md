@@ -52,11 +52,12 @@ as do coverage (99.6% of lines, 98.7% of branches) and the mutant draw
 at the slow corner before the clock tree, and global routing after the stock
 tree finished with no overflow once each memory's own cells were packed in
 front of its pins (run 005). Still open: a planned clock tree (the stock
-tree misses the insertion and skew targets), setup after the tree, detailed
-routing, GDS, the full `signoff` run and the project's own scan shift,
-insertion and model checks. The four-state reset simulation runs on the
-elaborated RTL and is part of CI. The open items of the
-full run are listed in `signoff/pending` once it has run.
+tree keeps the skew but misses the insertion limit by 0.9 ns, run 007),
+setup after the tree, detailed routing, GDS, the full `signoff` run, the
+scan shift simulation and the comparison of the timing models with the
+netlist. The four-state reset simulation runs on the elaborated RTL and is
+part of CI. The open items of the full run will be listed in
+`signoff/pending` once it has run.
 
 ## Layout of the repository
 
@@ -78,8 +79,8 @@ full run are listed in `signoff/pending` once it has run.
 The project needs the machine's `signoff` command (version 1.6d), which is
 the project's sign-off and is not part of the repository, together with
 OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
-Yosys with its built-in `read_slang`, Verilator 5, OpenROAD and KLayout's
-Python module in `$PYTHON_EXE`. Only a `signoff` verdict of SIGNOFF PASS
+Yosys with its built-in `read_slang`, Verilator 5, Icarus Verilog, OpenROAD,
+and NumPy in `$PYTHON_EXE` for the layout picture. Only a `signoff` verdict of SIGNOFF PASS
 counts as signed off.
 
 ## Use
