@@ -58,9 +58,18 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_chains.tcl
 export MPT_SCAN_CHAINS = 8
 
 # Clock tree
+export PRE_CTS_TCL = flow/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export MPT_CLOCK_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
+export MPT_TRUNK_STEP = 550
+export MPT_SKEW_WINDOW = 0.35
+export MPT_SKEW_STAGE_DELAY = 0.1
+export MPT_SKEW_BUFFER = sg13g2_buf_4
+export MPT_MEMORY_CLOCK_BUFFER = sg13g2_buf_8
+export MPT_MEMORY_CLOCK_STAGE_DELAY = 0.1
+export MPT_MEMORY_CLOCK_MARGIN = 0.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 
