@@ -55,3 +55,14 @@ fourstate-fails:
 insertion: cts
 	MPT_DATABASE=$(FLOW_RESULTS)/4_cts.odb MPT_SDC=$(FLOW_RESULTS)/4_cts.sdc \
 	  openroad -threads 4 -exit -no_splash -no_init scripts/clock_insertion.tcl
+
+# Scan shift through every chain, and its case with broken chains that must fail
+.PHONY: scan-shift scan-shift-fails
+MPT_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+MPT_CHAINS ?= $(FLOW_RESULTS)/mpt_scan_chains.txt
+
+scan-shift:
+	MPT_NETLIST=$(MPT_NETLIST) MPT_CHAINS=$(MPT_CHAINS) scripts/scan_shift.sh
+
+scan-shift-fails:
+	MPT_NETLIST=$(MPT_NETLIST) MPT_CHAINS=$(MPT_CHAINS) tests/cases/scan_broken_chain.sh

@@ -349,6 +349,35 @@ so shifting never writes a memory. There are eight scan chains, seven on
 ``clk`` and one on ``pclk``, ordered by placement, and no chain ends on the
 first stage of a synchronizer.
 
+Clock tree
+----------
+
+The ``clk`` tree is built in four steps, all at the slow corner.
+
+1. The memory clock pins are taken off the net, and the tree builder
+   clusters the registers and clock gates in groups of at most 8 (the
+   Liberty fanout limit) within 60 um, with ``sg13g2_buf_16``,
+   ``sg13g2_buf_8`` and ``sg13g2_buf_4`` and a buffer at least every
+   300 um. Clock gates sit at one level, right below the clock gate tree.
+2. The wire from the south pin to the tree's roots is replaced by a trunk
+   of ``sg13g2_buf_16`` buffers. It climbs the west column to the middle of
+   the band and then runs east to the roots, with a buffer beside the pin and
+   at most 550 um between buffers. The trunk is about 1.7 mm long.
+3. Every leaf net whose registers arrive more than 0.35 ns before the latest
+   register gets ``sg13g2_buf_4`` delay buffers between the leaf buffer and
+   its registers, one for each 0.1 ns of shortfall. This levels the
+   free-running registers and the shallow gated branches with the deepest
+   gated branches.
+4. Each memory's clock pins are driven from the free-running net in front
+   of the clock gate of its capture registers, through a chain of
+   ``sg13g2_buf_8`` buffers sized so that the memory is clocked about 0.05
+   to 0.15 ns before those registers.
+
+The insertion delay limit of 2.7 ns and the skew limit of 0.6 ns apply to
+every register clock pin and memory clock pin of ``clk`` at the slow
+corner. The ``pclk`` tree has about 80 registers and is built by the tree
+builder alone.
+
 Floorplan
 =========
 

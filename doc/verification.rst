@@ -212,6 +212,59 @@ any run moves by even one cycle under either of them.
   under every five-lane mask with full-rate traffic, bursts, captures and
   evaluations, and changed nothing that the ports show.
 
+Scan shift simulation
+=====================
+
+The scan shift simulation shifts every scan chain of the gate-level netlist
+and checks that each chain is a shift register of exactly the length given
+in the scan chain definition that the flow hands off. The kit's cell and
+memory models are simulated with Icarus Verilog 13, which keeps unknown and
+floating values, so an open scan path is seen as X. You run it with::
+
+    make scan-shift
+
+and select another netlist or definition with ``MPT_NETLIST`` and
+``MPT_CHAINS``. Before simulating, the script checks that every listed
+instance is a scan flop of the netlist, that every flop of the netlist is in
+a chain, and that each chain lists as many flops as its stated length.
+
+In the simulation ``scan_en`` and ``test_mode`` are 1, ``rst_n`` and
+``presetn`` are held high and the other inputs are low. The ``pclk`` chain is
+shifted first with ``clk`` stopped, and then the ``clk`` chains with ``pclk``
+stopped, both with a 40 ns period. A chain of length L receives L + 16
+alternating bits followed by L + 16 bits that hold a single one, at an offset
+that differs between chains. A chain passes when both of these hold:
+
+- From edge L on, ``scan_out`` shows each bit exactly L edges after it was
+  shifted in, and never X or Z.
+- After every edge, each flop holds the bit that its position in the
+  definition predicts. This finds a definition in the wrong order, which
+  the ports cannot show.
+
+The kit's flop models have no delays, so each flop is given a 0.1 ns delay
+on Q. Without it, a flop deeper in the clock tree takes its neighbour's new
+value in the same time step.
+
+======================  =====  ======  =======  ===================  ======
+netlist                 chain  clock   length   bits at ``scan_out``  result
+======================  =====  ======  =======  ===================  ======
+after clock tree        0-6    clk     1,412    1,445 each            pass
+after clock tree        7      pclk    82       115                   pass
+======================  =====  ======  =======  ===================  ======
+
+These rows come from the clock-tree netlist of the stock tree's run (run
+007's database). The run takes about 6 minutes and 1 GB. ``make
+scan-shift-fails`` opens one scan input in chain 1, makes a flop of chain 3
+skip its predecessor, and swaps two neighbours of chain 5 in a copy of the
+definition. The simulation must then fail on exactly those three chains,
+and it does.
+
+The simulation does not cover a capture cycle, because ``scan_en`` never
+falls, so the functional paths and the reset bypass in capture are not
+exercised. It generates no test patterns and measures no fault coverage.
+Shift timing is left to sign-off in mode ``shift``, and the memories, which
+are in no chain, are not tested.
+
 What is not tested
 ==================
 
@@ -228,6 +281,7 @@ What is not tested
   kit's memory model such a read returns the old word, which the fetch
   buffer discards, so no port shows it. It is left to the assertion in the
   bank wrapper.
-- Scan shift and ``test_mode``, which the bench holds low.
+- Scan capture and ``test_mode`` in the bench, which holds them low. Shift
+  alone is simulated on the netlist, as described above.
 - The clearing of the weight staging rows after ``rst_n``, because a commit
   copies only written weights.

@@ -1,10 +1,13 @@
 include = "signoff/mpt.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/ihp-sg13g2/mpt/base"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/mpt/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/mpt/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/mpt/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
