@@ -50,10 +50,10 @@ fourstate-fails:
 	  echo "fourstate-fails: unknown outputs without a reset were detected"; \
 	fi
 
-# Clock insertion and skew at the slow corner after the tree
+# Clock insertion and skew at the slow corner, on the routed and extracted layout
 .PHONY: insertion
-insertion: cts
-	MPT_DATABASE=$(FLOW_RESULTS)/4_cts.odb MPT_SDC=$(FLOW_RESULTS)/4_cts.sdc \
+insertion: final
+	MPT_DATABASE=$(FLOW_RESULTS)/6_final.odb MPT_SDC=$(FLOW_RESULTS)/6_final.sdc MPT_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  openroad -threads 4 -exit -no_splash -no_init scripts/clock_insertion.tcl
 
 # Scan shift through every chain, and its case with broken chains that must fail

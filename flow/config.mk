@@ -20,9 +20,11 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Corners
 # Synthesis maps against the slow corner, where the targets hold. Every later
-# stage times and repairs the slow and the fast corner together.
+# stage times and repairs the slow and the fast corner together, with the
+# wire capacitance of sign-off's extraction corners.
 export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
+export LAYER_PARASITICS_FILE = flow/layer_parasitics.tcl
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -77,8 +79,10 @@ export POST_CTS_TCL = flow/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # Repair
-export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Finishing

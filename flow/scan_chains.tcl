@@ -153,6 +153,20 @@ foreach unit [dict get $units pclk] {
 }
 lappend chains $chain
 
+# Place a port buffer beside a scan port
+# Each scan port gets its own buffer, as every other port has one from the
+# flow's port buffering, which ran before the chains existed.
+proc mpt_port_buffer {block port name} {
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Stitch each chain from its scan_in to its scan_out port
 set enable_net [[$block findBTerm scan_en] getNet]
 set definition [open $::env(RESULTS_DIR)/mpt_scan_chains.txt w]
@@ -160,11 +174,15 @@ set index 0
 foreach chain $chains {
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  set previous [$scan_in getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$index\]"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $port_net
   }
+  set buffer [mpt_port_buffer $block $scan_in "scan_in_buffer_$index"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm X] connect $previous
   foreach inst $chain {
     [$inst findITerm SCE] connect $enable_net
     [$inst findITerm SCD] connect $previous
@@ -184,7 +202,11 @@ foreach chain $chains {
     }
     odb::dbNet_destroy $tied
   }
-  $scan_out connect $previous
+  set buffer [mpt_port_buffer $block $scan_out "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out\[$index\]"]
+  [$buffer findITerm X] connect $port_net
+  $scan_out connect $port_net
 
   set root [dict get $flops [lindex $chain 0]]
   puts "mpt scan: chain $index on $root, [llength $chain] flops"

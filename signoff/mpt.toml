@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops before the power grid and are stitched into chains after global placement, and the RTL ties scan_out low until then"
 
+# Unused write data
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "weights are 24 bits wide and no register field lies above bit 23, so write data bits 31 to 24 are ignored, as the interface specification states"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "reset"
