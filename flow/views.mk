@@ -1,0 +1,86 @@
+# mpt hand-off views and the model comparison
+
+VIEWS ?= build/views
+VIEW_CORNERS = slow typ fast
+MPT_VIEW_DB ?= $(FLOW_RESULTS)/6_final.odb
+MPT_VIEW_GDS ?= $(FLOW_RESULTS)/6_final.gds
+
+# Parasitics are extracted from the routed database. With estimate, they come
+# from global routing instead, for a database that is not yet routed.
+MPT_VIEW_PARASITICS ?= extract
+
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mpt_$(corner).lib)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mpt_$(corner).spef)
+VIEW_FLAT = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/compare/flat_$(corner).txt)
+VIEW_INPUTS = scripts/views_constraints.tcl scripts/views_figures.tcl \
+  constraints/mpt_func.sdc constraints/mpt_common.tcl
+VIEW_SESSION = MPT_VIEW_DB=$(MPT_VIEW_DB) MPT_VIEW_DIR=$(VIEWS) \
+  MPT_VIEW_PARASITICS=$(MPT_VIEW_PARASITICS) openroad -threads 4 -exit -no_splash -no_init
+COMPARE_SESSION = MPT_VIEW_DIR=$(VIEWS) sta -threads 4 -no_splash -exit scripts/model_compare.tcl
+
+.PHONY: views model-compare model-compare-fails
+.NOTPARALLEL: views model-compare model-compare-fails
+
+views: $(VIEWS)/mpt.gds $(VIEWS)/mpt.lef $(VIEWS)/mpt.v $(VIEW_LIBS) $(VIEW_SPEFS) \
+  $(VIEWS)/mpt_func.sdc $(VIEWS)/mpt_shift.sdc
+
+# Routed database and stream
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.gds &:
+	$(ORFS) finish
+
+$(VIEWS)/mpt.gds: $(MPT_VIEW_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# Abstract and netlist
+$(VIEWS)/mpt.lef $(VIEWS)/mpt.v &: $(MPT_VIEW_DB) scripts/views_layout.tcl
+	mkdir -p $(VIEWS)/logs
+	set -o pipefail; $(VIEW_SESSION) scripts/views_layout.tcl 2>&1 | tee $(VIEWS)/logs/layout.log
+
+# Parasitics and timing model, one corner a session
+$(VIEWS)/mpt_%.lib $(VIEWS)/mpt_%.spef: $(MPT_VIEW_DB) scripts/views_corner.tcl $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)/logs
+	set -o pipefail; MPT_VIEW_CORNER=$* $(VIEW_SESSION) scripts/views_corner.tcl 2>&1 \
+	  | tee $(VIEWS)/logs/corner_$*.log
+
+# Constraints of each mode, resolved on the layout
+$(VIEWS)/mpt_%.sdc: constraints/mpt_%.sdc constraints/mpt_common.tcl scripts/views_mode.tcl $(VIEW_SPEFS)
+	mkdir -p $(VIEWS)/logs
+	set -o pipefail; MPT_VIEW_MODE=$* $(VIEW_SESSION) scripts/views_mode.tcl 2>&1 \
+	  | tee $(VIEWS)/logs/mode_$*.log
+
+# Flat figures of one corner
+$(VIEWS)/compare/flat_%.txt: $(VIEWS)/mpt.v $(VIEWS)/mpt_%.spef scripts/model_compare.tcl $(VIEW_INPUTS)
+	mkdir -p $(VIEWS)/logs
+	set -o pipefail; MPT_COMPARE_SIDE=flat MPT_COMPARE_CORNER=$* MPT_COMPARE_DIR=$(VIEWS)/compare \
+	  $(COMPARE_SESSION) 2>&1 | tee $(VIEWS)/logs/flat_$*.log
+
+# Each model against the flat figures of its corner
+model-compare: $(VIEW_FLAT) $(VIEW_LIBS)
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  MPT_COMPARE_SIDE=model MPT_COMPARE_CORNER=$$corner MPT_COMPARE_LIB=$(VIEWS)/mpt_$$corner.lib \
+	    MPT_COMPARE_DIR=$(VIEWS)/compare $(COMPARE_SESSION) > $(VIEWS)/logs/model_$$corner.log 2>&1 \
+	    || status=1; \
+	  grep -v "^FAIL" $(VIEWS)/logs/model_$$corner.log; \
+	  grep "^FAIL" $(VIEWS)/logs/model_$$corner.log | head -20; \
+	done; \
+	exit $$status
+
+# A clock-to-output arc 200 ps late in a copy of the typical model
+model-compare-fails: $(VIEWS)/compare/flat_typ.txt $(VIEWS)/mpt_typ.lib
+	@mkdir -p $(VIEWS)/fault
+	@cp $(VIEWS)/compare/flat_typ.txt $(VIEWS)/fault/flat_typ.txt
+	@tclsh tests/cases/model_fault.tcl $(VIEWS)/mpt_typ.lib $(VIEWS)/fault/mpt_typ.lib "snap_out_tdata[5]" 0.200
+	@MPT_COMPARE_SIDE=model MPT_COMPARE_CORNER=typ MPT_COMPARE_LIB=$(VIEWS)/fault/mpt_typ.lib \
+	  MPT_COMPARE_DIR=$(VIEWS)/fault $(COMPARE_SESSION) > $(VIEWS)/fault/model_typ.log 2>&1; \
+	status=$$?; \
+	sed -n '/^Model /,$$p' $(VIEWS)/fault/model_typ.log; \
+	grep "^FAIL .* snap_out_tdata\[5\] " $(VIEWS)/fault/model_typ.log; \
+	if [ $$status -ne 0 ] \
+	    && grep -q "^FAIL max snap_out_tdata\[5\] clk rise" $(VIEWS)/fault/model_typ.log \
+	    && grep -q "^FAIL max snap_out_tdata\[5\] clk fall" $(VIEWS)/fault/model_typ.log; then \
+	  echo "model-compare-fails: the late clock-to-output arc was detected"; \
+	else \
+	  echo "model-compare-fails: the late clock-to-output arc went undetected"; exit 1; \
+	fi

@@ -1,0 +1,321 @@
+# mpt model against flat timing
+
+set side $::env(MPT_COMPARE_SIDE)
+set corner $::env(MPT_COMPARE_CORNER)
+set views $::env(MPT_VIEW_DIR)
+set work $::env(MPT_COMPARE_DIR)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source scripts/views_figures.tcl
+file mkdir $work
+set started [clock seconds]
+puts "compare: $side side, $corner corner"
+
+# Silence the common period warning
+# clk and pclk are asynchronous, and every crossing between them is bounded by
+# set_max_delay, so the warning comes with each path search.
+suppress_msg 1010
+
+# Write port figures
+# An input has setup and hold against each clock that it reaches, an output its
+# latest and earliest arrival after each clock that launches it, each for a
+# rising and a falling data edge, and a port-to-port path its delay.
+proc write_figures {file_name} {
+  set figures [open $file_name.part w]
+  set count 0
+  foreach port [lsort -command compare_names [all_inputs -no_clocks]] {
+    set found 0
+    foreach clock [all_clocks] {
+      foreach check {setup hold} {
+        foreach transition {rise fall} {
+          set value [input_check $port $clock $check $transition]
+          if {$value ne ""} {
+            puts $figures [format "%s %s %s %s %.5f" $check [get_full_name $port] [get_name $clock] $transition $value]
+            incr found
+          }
+        }
+      }
+    }
+    if {!$found} {
+      puts $figures "untimed [get_full_name $port] [untimed_reason $port]"
+    }
+    incr count $found
+  }
+
+  foreach port [lsort -command compare_names [all_outputs]] {
+    set found 0
+    foreach clock [all_clocks] {
+      foreach path_delay {max min} {
+        foreach transition {rise fall} {
+          set value [output_arrival $port $clock $path_delay $transition]
+          if {$value ne ""} {
+            puts $figures [format "%s %s %s %s %.5f" $path_delay [get_full_name $port] [get_name $clock] $transition $value]
+            incr found
+          }
+        }
+      }
+    }
+    if {!$found} {
+      puts $figures "untimed [get_full_name $port] [untimed_reason $port]"
+    }
+    incr count $found
+  }
+
+  dict for {key value} [port_paths] {
+    lassign $key from to path_delay
+    puts $figures [format "path %s %s %s %.5f" $from $to $path_delay $value]
+    incr count
+  }
+  close $figures
+  file rename -force $file_name.part $file_name
+  return $count
+}
+
+proc untimed_reason {port} {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    return "case_$value"
+  }
+  return "no_path"
+}
+
+# Order bus bits by index
+proc compare_names {first second} {
+  set first_name [get_full_name $first]
+  set second_name [get_full_name $second]
+  if {[regexp {^(.*)\[(\d+)\]$} $first_name -> first_bus first_bit]
+      && [regexp {^(.*)\[(\d+)\]$} $second_name -> second_bus second_bit]
+      && $first_bus eq $second_bus} {
+    return [expr {$first_bit - $second_bit}]
+  }
+  return [string compare $first_name $second_name]
+}
+
+# Read a figures file
+proc read_figures {file_name} {
+  set figures {}
+  set untimed {}
+  set source [open $file_name]
+  set number 0
+  foreach line [split [read $source] \n] {
+    incr number
+    if {$line eq ""} {
+      continue
+    }
+    if {[regexp {^(setup|hold|max|min) (\S+) (\S+) (rise|fall) (-?[0-9.]+)$} $line -> kind port clock transition value]} {
+      dict set figures [list $kind $port $clock $transition] $value
+    } elseif {[regexp {^path (\S+) (\S+) (max|min) (-?[0-9.]+)$} $line -> from to kind value]} {
+      dict set figures [list path_$kind $from $to -] $value
+    } elseif {[regexp {^untimed (\S+) (\S+)$} $line -> port reason]} {
+      dict set untimed $port $reason
+    } else {
+      error "compare: $file_name:$number is not a figure: $line"
+    }
+  }
+  close $source
+  return [list $figures $untimed]
+}
+
+# Libraries
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set memory_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
+
+if {$side eq "flat"} {
+  # Read the memories that the netlist uses
+  set netlist [open $views/mpt.v]
+  set memories [lsort -unique [regexp -all -inline {RM_IHPSG13_\w+} [read $netlist]]]
+  close $netlist
+  foreach memory $memories {
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${memory}_$memory_corner.lib
+  }
+
+  # Read the routed netlist and its parasitics
+  read_verilog $views/mpt.v
+  link_design mpt
+  read_spef $views/mpt_$corner.spef
+
+  # Check that every loaded net is annotated
+  # Drivers without a load (dummy clock loads, unused memory outputs and
+  # unused inputs) have no wire and are left out.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    error "compare: parasitic annotation not understood or partial\n$annotation"
+  }
+  set bare 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+      set driver [sta::get_port_pin [get_ports $name]]
+    }
+    set loads 0
+    set net [$driver net]
+    if {$net ne "NULL"} {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        if {[$pin is_load]} {
+          incr loads
+        }
+      }
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+      puts "compare: $name drives $loads loads without parasitics"
+      incr bare
+    }
+  }
+  if {$bare} {
+    error "compare: $bare loaded nets have no parasitics in mpt_$corner.spef"
+  }
+  puts "compare: every loaded net annotated from mpt_$corner.spef ($unannotated drivers without a load)"
+
+  # Write the flat figures
+  source scripts/views_constraints.tcl
+  set count [write_figures $work/flat_$corner.txt]
+  puts "compare: $count flat figures written to $work/flat_$corner.txt"
+  puts "compare: flat side took [expr {[clock seconds] - $started}] s"
+  exit 0
+}
+
+# Build a wrapper around the model
+set model_file $::env(MPT_COMPARE_LIB)
+read_liberty $model_file
+set cell [sta::find_liberty_cell mpt]
+if {$cell eq "NULL"} {
+  error "compare: $model_file has no cell mpt"
+}
+set declarations {}
+set connections {}
+set names {}
+set ports [$cell liberty_port_iterator]
+while {[$ports has_next]} {
+  set port [$ports next]
+  if {[$port is_pwr_gnd]} {
+    continue
+  }
+  set name [$port name]
+  set direction [get_property $port direction]
+  set range ""
+  if {[$port is_bus]} {
+    set bits {}
+    set members [$port member_iterator]
+    while {[$members has_next]} {
+      regexp {\[(\d+)\]$} [[$members next] name] -> bit
+      lappend bits $bit
+    }
+    $members finish
+    set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+  }
+  lappend names $name
+  lappend declarations "  $direction $range$name;"
+  lappend connections "    .$name\($name\)"
+}
+$ports finish
+set wrapper $work/mpt_wrapper_$corner.v
+set text [open $wrapper w]
+puts $text "module mpt_wrapper ([join $names {, }]);"
+puts $text [join $declarations \n]
+puts $text "  mpt u_mpt (\n[join $connections ",\n"]\n  );"
+puts $text "endmodule"
+close $text
+read_verilog $wrapper
+link_design mpt_wrapper
+puts "compare: wrapper with [llength $names] ports around [file tail $model_file]"
+
+# Write the model figures
+source scripts/views_constraints.tcl
+set count [write_figures $work/model_$corner.txt]
+puts "compare: $count model figures written to $work/model_$corner.txt"
+puts "compare: model side took [expr {[clock seconds] - $started}] s"
+
+# Compare
+lassign [read_figures $work/flat_$corner.txt] flat flat_untimed
+lassign [read_figures $work/model_$corner.txt] model model_untimed
+set rows {}
+set failures 0
+set missing 0
+set keys [lsort -unique [concat [dict keys $flat] [dict keys $model]]]
+foreach key $keys {
+  lassign $key kind port clock transition
+  if {![dict exists $flat $key] || ![dict exists $model $key]} {
+    set where [expr {[dict exists $flat $key] ? "model" : "flat netlist"}]
+    puts "FAIL $kind $port $clock $transition: no figure in the $where"
+    incr missing
+    continue
+  }
+  set flat_value [dict get $flat $key]
+  set model_value [dict get $model $key]
+  set difference [expr {$model_value - $flat_value}]
+  set allowance [expr {max(0.03 * abs($flat_value), 0.050)}]
+  set ratio [expr {abs($difference) / $allowance}]
+  if {$ratio > 1.0} {
+    incr failures
+    puts [format "FAIL %s %s %s %s: flat %.3f, model %.3f, difference %+.3f, allowance %.3f" \
+            $kind $port $clock $transition $flat_value $model_value $difference $allowance]
+  }
+
+  # Keep the worst bit of each bus
+  set group [list $kind [regsub {\[\d+\]$} $port {}] $clock]
+  set count 1
+  if {[dict exists $rows $group]} {
+    set count [expr {[lindex [dict get $rows $group] end] + 1}]
+  }
+  if {![dict exists $rows $group] || $ratio > [lindex [dict get $rows $group] 0]} {
+    dict set rows $group [list $ratio "$port $transition" $flat_value $model_value $difference $allowance $count]
+  } else {
+    dict set rows $group [lreplace [dict get $rows $group] end end $count]
+  }
+}
+
+# List ports that neither side times
+foreach port [lsort -unique [concat [dict keys $flat_untimed] [dict keys $model_untimed]]] {
+  if {[dict exists $flat_untimed $port] && [dict exists $model_untimed $port]} {
+    puts "untimed in both: $port (flat [dict get $flat_untimed $port], model [dict get $model_untimed $port])"
+  }
+}
+
+# Print the table
+set table [open $work/table_$corner.txt w]
+set rule [string repeat - 100]
+set header [format "%-7s %-30s %-5s %7s %9s %9s %9s %9s  %s" \
+              check "port, worst bit and edge" clock figures flat model diff allow result]
+foreach channel [list stdout $table] {
+  puts $channel "Model [file tail $model_file] against the flat netlist, $corner corner, ns"
+  puts $channel $rule
+  puts $channel $header
+  puts $channel $rule
+}
+set worst_ratio -1.0
+set worst_row ""
+foreach group [lsort -index 1 [dict keys $rows]] {
+  lassign $group kind bus clock
+  lassign [dict get $rows $group] ratio port flat_value model_value difference allowance count
+  set line [format "%-7s %-30s %-5s %7d %9.3f %9.3f %+9.3f %9.3f  %s" \
+              $kind $port $clock $count $flat_value $model_value $difference $allowance \
+              [expr {$ratio > 1.0 ? "FAIL" : "pass"}]]
+  foreach channel [list stdout $table] {
+    puts $channel $line
+  }
+  if {$ratio > $worst_ratio} {
+    set worst_ratio $ratio
+    set worst_row [format "%s %s %s, difference %+.3f ns against %.3f" $kind $port $clock $difference $allowance]
+  }
+}
+if {[dict size $flat] == 0} {
+  set verdict "FAIL: the flat netlist gave no figure"
+} elseif {$failures || $missing} {
+  set verdict "FAIL: $failures of [llength $keys] figures outside the allowance, $missing missing"
+} else {
+  set verdict "PASS: [llength $keys] figures within the allowance"
+}
+foreach channel [list stdout $table] {
+  puts $channel $rule
+  puts $channel "worst: $worst_row"
+  puts $channel "model-compare $corner $verdict"
+}
+close $table
+exit [expr {[string match PASS* $verdict] ? 0 : 1}]

@@ -1,0 +1,26 @@
+# Functional constraints for timing views
+
+# Take the sign-off branch of the functional constraints
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+
+# Leave the clock ports undriven
+# write_timing_model counts the clock port's driving cell into every arc, while
+# the chip drives the clock pins from its own tree. The committed constraints
+# keep their clock drivers for sign-off, so the command is wrapped here and
+# passes on the data inputs alone.
+rename set_driving_cell set_driving_cell_on_ports
+proc set_driving_cell {args} {
+  set data_inputs [all_inputs -no_clocks]
+  set ports {}
+  foreach port [lindex $args end] {
+    if {$port in $data_inputs} {
+      lappend ports $port
+    }
+  }
+  set_driving_cell_on_ports {*}[lrange $args 0 end-1] $ports
+}
+
+source constraints/mpt_func.sdc
+set_propagated_clock [all_clocks]
+puts "constraints: functional mode, [llength [all_clocks]] clocks, clock ports undriven"
