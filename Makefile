@@ -9,6 +9,12 @@ all: signoff
 # Physical flow stages (synth, floorplan, place, cts, grt, route, final)
 include flow/flow.mk
 
+# Hand-off views, built from the layout after the ECO
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mpt/eco
+MPT_VIEW_DB = $(ECO_RESULTS)/6_final.odb
+MPT_VIEW_GDS = $(ECO_RESULTS)/6_final.gds
+include flow/views.mk
+
 # Testbench on the RTL
 bench:
 	signoff run $(CONFIG) -j 4 --only lock,design,bench --out build/signoff-bench
@@ -26,8 +32,26 @@ early: place
 ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails early
 
 # Full sign-off from a clean checkout, with the project's own checks
-signoff: final fourstate insertion
-	signoff run $(CONFIG)
+# Every own check runs even when another fails, and the sign-off run follows,
+# so that one build lists every miss. The exit status is the own checks'.
+OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails
+.PHONY: own-checks
+own-checks: $(OWN_CHECKS)
+
+signoff: eco
+	@$(MAKE) --no-print-directory -k own-checks; status=$$?; \
+	signoff run $(CONFIG) -D results=$(ECO_RESULTS); \
+	exit $$status
+
+# ECO on the routed layout, with sign-off's extracted parasitics
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+	signoff run $(CONFIG) --only parasitics --out build/signoff-eco-input
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  MPT_ECO_PARASITICS=build/signoff-eco-input/parasitics MPT_ECO_RESULTS=$(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 clean:
 	rm -rf build/flow build/signoff build/signoff-*
@@ -52,13 +76,13 @@ fourstate-fails:
 
 # Clock insertion and skew at the slow corner, on the routed and extracted layout
 .PHONY: insertion
-insertion: final
-	MPT_DATABASE=$(FLOW_RESULTS)/6_final.odb MPT_SDC=$(FLOW_RESULTS)/6_final.sdc MPT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+insertion:
+	MPT_DATABASE=$(ECO_RESULTS)/6_final.odb MPT_SDC=$(ECO_RESULTS)/6_final.sdc MPT_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  openroad -threads 4 -exit -no_splash -no_init scripts/clock_insertion.tcl
 
 # Scan shift through every chain, and its case with broken chains that must fail
 .PHONY: scan-shift scan-shift-fails
-MPT_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+MPT_NETLIST ?= $(ECO_RESULTS)/6_final.v
 MPT_CHAINS ?= $(FLOW_RESULTS)/mpt_scan_chains.txt
 
 scan-shift:

@@ -83,6 +83,10 @@ export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# ECO on the routed layout
+export MPT_ECO_SETUP_MARGIN = 0.03
+export MPT_ECO_HOLD_MARGIN = 0.03
 export TNS_END_PERCENT = 100
 
 # Finishing

@@ -1,0 +1,50 @@
+# Timing and electrical ECO on the routed layout
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_thread_count $::env(NUM_CORES)
+
+# Read sign-off's extracted parasitics
+# Every unchanged net keeps the parasitics that sign-off judges. New and
+# changed nets are estimated from global routing.
+read_spef -corner slow $::env(MPT_ECO_PARASITICS)/slow_1p08V_125C.spef
+read_spef -corner fast $::env(MPT_ECO_PARASITICS)/fast_1p32V_m40C.spef
+puts "mpt eco: before repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Open the layout for changes
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair slew, capacitance and fanout, then setup and hold
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(MPT_ECO_SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(MPT_ECO_HOLD_MARGIN) -repair_tns 100
+
+# Legalize the new and resized cells
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# Route the changed nets
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Fill and connect
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+puts "mpt eco: after repair, with estimates for the changed nets"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Write the database for the final report and the GDS
+file mkdir $::env(MPT_ECO_RESULTS)
+write_db $::env(MPT_ECO_RESULTS)/6_1_fill.odb
+write_sdc -no_timestamp $::env(MPT_ECO_RESULTS)/6_1_fill.sdc
