@@ -27,6 +27,95 @@ pin order              the edge and offset of every pin
 
 The flow builds every view from the repository.
 
+Building the views
+------------------
+
+``make views`` writes the views to ``build/views`` from the routed database
+after the ECO, and ``make model-compare`` checks the Liberty models against
+the routed netlist. Each step runs in an OpenROAD or OpenSTA session of its
+own.
+
+==================  ================================================================
+file                how it is made
+==================  ================================================================
+``mpt.gds``         the flow's final stream, copied
+``mpt.lef``         ``write_abstract_lef -bloat_occupied_layers``
+``mpt.v``           ``write_verilog`` without fill, tap and decap cells
+``mpt_typ.spef``    OpenRCX with the kit's extraction rules
+``mpt_slow.spef``   the same, with every capacitance scaled by 1.12
+``mpt_fast.spef``   the same, with every capacitance scaled by 0.88
+``mpt_slow.lib``    ``write_timing_model`` at 1.08 V and 125 C, then reworked
+``mpt_typ.lib``     the same at 1.20 V and 25 C
+``mpt_fast.lib``    the same at 1.32 V, with the cells at -40 C and the SRAMs at -55 C
+``mpt_func.sdc``    the functional constraints as sign-off reads them, by ``write_sdc``
+``mpt_shift.sdc``   the scan shift constraints, by ``write_sdc``
+==================  ================================================================
+
+The scan chain definition (``mpt_scan_chains.txt``) and the pin order
+(``mpt_pin_order.csv``) are written by the flow into its results folder.
+
+The kit has one set of extraction rules, and it is nominal. The slow and
+fast SPEF scale capacitance by the spread of the kit's other rule sets, and
+resistance stays nominal. Via resistance comes from the technology LEF.
+
+Each Liberty model is written in a session that holds only its own corner's
+libraries and SPEF. With several corners loaded, the fast model would get
+the slow clock-to-output and hide hold misses at the chip. The models follow
+the functional constraints, with ``scan_en`` and ``test_mode`` held at 0, so
+those two pins have no arcs. There is no model for scan shift. Time shift
+with ``mpt.v``, the SPEF and ``mpt_shift.sdc``.
+
+Note the following when you time the chip with the models:
+
+* Clock-to-output arcs hold no on-chip variation. Derate the ``mpt``
+  instance as you derate any other cell.
+* Setup and hold arcs already hold the block's 5% derates, because a timer
+  can't derate inside a check arc. Do not add derates to them. The check
+  values are measured on the routed block and replace the ones that
+  ``write_timing_model`` writes, which leave the derates out.
+* Check arcs are scalar and start at the first pin behind each input. Your
+  driver and its load on the pin are timed by your own tool.
+* Each output pin's capacitance is the block's own wire on it, and its delay
+  tables are indexed by the total load.
+* The clock pins carry the spread of register insertion delay as
+  ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, without
+  derates, for balancing your tree.
+* No clock port was driven while the models were written. ``mpt_func.sdc``
+  and ``mpt_shift.sdc`` keep ``sg13g2_buf_4`` on every input, as sign-off
+  uses it.
+* ``VDD`` and ``VSS`` are pg_pin groups, and the area is the outline.
+* The models have no pin slew or capacitance limits and no power, and the
+  LEF abstract has no antenna values.
+
+Model comparison
+----------------
+
+``make model-compare`` times ``mpt.v`` in OpenSTA with the corner's SPEF and
+the functional constraints, and then a wrapper that holds only the corner's
+model under the same constraints. Both sides give each figure in ns from the
+clock edge at the clock port.
+
+========  ==============================================================
+figure    definition
+========  ==============================================================
+setup     data delay less capture clock delay plus the check, for each
+          input, clock and data edge
+hold      capture clock delay less data delay plus the check
+max, min  latest and earliest output arrival after each launching clock
+path      delay of a port-to-port path (there is none)
+========  ==============================================================
+
+A figure agrees when the model and the flat netlist differ by at most 3% of
+the flat figure or 50 ps, whichever is larger. A figure on one side only, a
+missing file or a line that can't be read fails the comparison.
+``make model-compare-fails`` makes one clock-to-output arc 200 ps late in a
+copy of the typical model, and the comparison must fail on it.
+
+The setup and hold values in the models are measured on the same netlist
+and SPEF that the flat side times, so for inputs the comparison confirms
+the rework of the model rather than an independent characterization. The
+clock-to-output arcs are ``write_timing_model``'s own.
+
 Clocks and resets
 =================
 
