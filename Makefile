@@ -48,7 +48,8 @@ signoff: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
-	signoff run $(CONFIG) --only parasitics --out build/signoff-eco-input
+	signoff run $(CONFIG) --only parasitics --out build/signoff-eco-input \
+	  || test -s build/signoff-eco-input/parasitics/slow_1p08V_125C.spef
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  MPT_ECO_PARASITICS=build/signoff-eco-input/parasitics MPT_ECO_RESULTS=$(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds

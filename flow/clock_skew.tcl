@@ -58,7 +58,7 @@ dict for {net arrival} $early {
   set current [$net getName]
   for {set i 0} {$i < $stages} {incr i} {
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $delay_cell -net $current -location $location \
-      -buffer_name clk_skew_$inserted -net_name clk_skew_$inserted]]
+      -buffer_name clk_skew_$inserted -net_name clknet_skew_$inserted]]
     set current [[[$buffer findITerm X] getNet] getName]
     incr inserted
   }

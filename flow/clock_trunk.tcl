@@ -93,7 +93,7 @@ foreach point $points {
   $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
-  set net [odb::dbNet_create $block clk_trunk_$index]
+  set net [odb::dbNet_create $block clknet_trunk_$index]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
   incr index

@@ -4,6 +4,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_thread_count $::env(NUM_CORES)
 
+# Rename nets that share an instance's name
+# SPEF maps nets and instances through one name table, so a net named like
+# an instance loses its parasitics there.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "net_[$net getName]"
+    incr renamed
+  }
+}
+puts "mpt eco: $renamed nets renamed"
+
 # Read sign-off's extracted parasitics
 # Every unchanged net keeps the parasitics that sign-off judges. New and
 # changed nets are estimated from global routing.

@@ -106,7 +106,7 @@ foreach entry $::mpt_memory_clock_pins {
     $buffer setLocation [expr {int($x * [$block getDbUnitsPerMicron])}] [expr {int($y * [$block getDbUnitsPerMicron])}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $output
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block "clknet_memory_[llength $hung]_$stage"]
     $output setSigType CLOCK
     [$buffer findITerm X] connect $output
   }
