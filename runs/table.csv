@@ -8,3 +8,5 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 006,1d2ffe7,detailed placement (CI rehearsal),,,,58.0,0.05,0.00,-0.69 (both corners; ideal clocks),,not run,,006-ci-rehearsal.rst
 006,8611e33,detailed placement (CI rehearsal),,,,58.0,0.25,0.00,-0.69 (both corners; ideal clocks),,not run,,006-ci-rehearsal.rst
 007,2673245,clock tree (stock),,,,63.5,,,,,not run,,007-stock-tree-insertion.rst
+008,2673245 (sign-off configuration ee2e2e1),GDS and full sign-off (stock tree),64760,1615 x 2100,51.9,,-0.56 (sign-off; flow -0.10),-3.71,-0.04 (fast; shift removal -0.29),0,0 (sign-off drc and routing pass),1507900,008-first-routed-signoff.rst
+009,6df4981,GDS (planned tree),64760,1615 x 2100,51.9,,0.00 (global route),0.00,,0,0 (router),,009-planned-clock-tree.rst

@@ -38,11 +38,6 @@ what = "unread_input"
 names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "weights are 24 bits wide and no register field lies above bit 23, so write data bits 31 to 24 are ignored, as the interface specification states"
 
-# Registers renamed by synthesis
-[[retimed]]
-registers = ["u_eval.u_fetch.g_bank*.tag_slot*"]
-reason = "the read tag pipeline is an unpacked array indexed 1 to 3, which synthesis flattens into bits of tag_slot[0], so none of its registers keeps its RTL name"
-
 # Clock domain crossings
 [[crossing]]
 scheme = "reset"
