@@ -45,6 +45,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 
 # Route the changed nets
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# Repair the antennas that the new wires break
+# Rerouted long nets can break the ratio again, so repair and route up to
+# three times.
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  incr rounds
+}
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # Fill and connect
