@@ -40,7 +40,7 @@ own-checks: $(OWN_CHECKS)
 
 signoff: eco
 	@$(MAKE) --no-print-directory -k own-checks; status=$$?; \
-	signoff run $(CONFIG) -D results=$(ECO_RESULTS); \
+	signoff run $(CONFIG) -D base=$(FLOW_RESULTS) -D results=$(ECO_RESULTS); \
 	exit $$status
 
 # ECO on the routed layout, with sign-off's extracted parasitics
@@ -48,18 +48,20 @@ signoff: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
-	signoff run $(CONFIG) --only parasitics --out build/signoff-eco-input \
+	signoff run $(CONFIG) --only parasitics -D results=$(FLOW_RESULTS) --out build/signoff-eco-input \
 	  || test -s build/signoff-eco-input/parasitics/slow_1p08V_125C.spef
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  MPT_ECO_PARASITICS=build/signoff-eco-input/parasitics MPT_ECO_RESULTS=$(ECO_RESULTS)
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 clean:
 	rm -rf build/flow build/signoff build/signoff-*
 
-# Layout picture for the README
+# Layout picture for the README, from the layout after the ECO
+PICTURE_DB ?= $(ECO_RESULTS)/6_final.odb
 picture:
-	MPT_DATABASE=$(FLOW_RESULTS)/3_place.odb MPT_DUMP=build/layout_dump.txt \
+	MPT_DATABASE=$(PICTURE_DB) MPT_DUMP=build/layout_dump.txt \
 	  openroad -threads 1 -exit -no_splash -no_init scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/layout_dump.txt doc/layout.png 420
 

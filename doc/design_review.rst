@@ -93,7 +93,8 @@ Findings of the first review
      - high
      - Registers that drive macro inputs sit in the band, and hold is repaired at both corners. One or two delay cells
        a pin are budgeted.
-     - run 005 (hold after the tree, 1,066 hold buffers); routed check open
+     - run 010: hold repaired at the slow and fast corners with sign-off's wire corners (1,762 hold buffers after the
+       tree, 8 at global route, 4 in the ECO); hold at every corner is judged by the sign-off run of run 010
    * - R11
      - Without reading ahead, a 16-bin evaluation at full load takes 1,110 to 1,200 cycles.
      - medium
@@ -103,7 +104,8 @@ Findings of the first review
      - The south stack alone is 695 um tall, so the clock trunk from the south pin to the band is at least 0.7 mm.
      - low
      - The clock budget uses 0.7 mm.
-     - insertion measurement after the planned tree (open)
+     - ``make insertion`` on the routed layouts of runs 008 to 010; the planned trunk is 1.67 mm long, and the
+       insertion limit is still missed (runs 009 and 010)
 
 Findings of the second review
 =============================

@@ -38,17 +38,20 @@ leave the far corners late and the memories early.
 
 Sign-off's parasitics check found 29 memory clock nets without parasitics.
 Each had the name of its buffer, and SPEF maps nets and instances through
-one name table. The clock scripts now name their nets apart, and the ECO
-renames such nets.
+one name table. The four trunk nets had the same fault, so the figures
+above leave out the trunk's wires and read the tree too fast. Run 010, where
+the ECO renamed those nets, shows the size of the error: its insertion rose
+from 2.77 to 3.12 ns once the trunk's 0.06 to 0.31 pF of wire were read. The
+clock scripts now name their nets apart, and the ECO renames such nets.
 
-==============================  =================  =============
+==============================  =================  =====================
 figure                          stock (run 008)    planned tree
-==============================  =================  =============
-insertion, routed, slow         3.49 ns            2.95 ns
+==============================  =================  =====================
+insertion, routed, slow         3.49 ns            2.95 ns, trunk unread
 skew, routed, slow              0.61 ns            0.89 ns
 hold buffers, tree step         1,066              574
 setup WNS at global route       -0.02 ns           0.00 ns
-==============================  =================  =============
+==============================  =================  =====================
 
 Both insertion and skew miss their limits. The next step is to size the
 skew repair and the memory chains from extracted parasitics, in the ECO on
