@@ -2,10 +2,11 @@ include = "signoff/mpt.limits.toml"
 design = "design.json"
 
 [vars]
-results = "build/flow/results/ihp-sg13g2/mpt/base"
+base = "build/flow/results/ihp-sg13g2/mpt/base"
+results = "build/flow/results/ihp-sg13g2/mpt/eco"
 
 [files]
-synth = "$results/1_2_yosys.v"
+synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
