@@ -250,10 +250,12 @@ netlist                 chain  clock   length   bits at ``scan_out``  result
 ======================  =====  ======  =======  ===================  ======
 after clock tree        0-6    clk     1,412    1,445 each            pass
 after clock tree        7      pclk    82       115                   pass
+routed, after the ECO   0-6    clk     1,412    1,445 each            pass
+routed, after the ECO   7      pclk    82       115                   pass
 ======================  =====  ======  =======  ===================  ======
 
-These rows come from the clock-tree netlist of the stock tree's run (run
-007's database). The run takes about 6 minutes and 1 GB. ``make
+The first two rows come from the clock-tree netlist of the stock tree's run
+(run 007's database), the last two from the final netlist of run 010. The run takes about 6 minutes and 1 GB. ``make
 scan-shift-fails`` opens one scan input in chain 1, makes a flop of chain 3
 skip its predecessor, and swaps two neighbours of chain 5 in a copy of the
 definition. The simulation must then fail on exactly those three chains,
