@@ -10,4 +10,4 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 007,2673245,clock tree (stock),,,,63.5,,,,,not run,,007-stock-tree-insertion.rst
 008,2673245 (sign-off configuration ee2e2e1),GDS and full sign-off (stock tree),64760,1615 x 2100,51.9,,-0.56 (sign-off; flow -0.10),-3.71,-0.04 (fast; shift removal -0.29),0,0 (sign-off drc and routing pass),1507900,008-first-routed-signoff.rst
 009,6df4981,GDS (planned tree),64760,1615 x 2100,51.9,,0.00 (global route),0.00,,0,0 (router),,009-planned-clock-tree.rst
-010,ee2e2e1 (ECO and sign-off e603792),GDS after ECO and full sign-off,64760,1615 x 2100,51.9,,+0.018 (sign-off func slow),0.00,+0.005 (fast; shift removal -0.20),0,0 (drc 0; router 0),1486962,010-extraction-corners-and-eco.rst
+010,ee2e2e1 (ECO and sign-off e603792),GDS after ECO and full sign-off,64760,1615 x 2100,51.9,63.8,+0.018 (sign-off func slow),0.00,+0.005 (fast; shift removal -0.20),0,0 (drc 0; router 0),1486962,010-extraction-corners-and-eco.rst

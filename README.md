@@ -26,6 +26,7 @@ ECO, ended in SIGNOFF FAIL. Every failing item is now listed in
 `signoff/pending`, which did not exist when that run started, and the run's
 figures are recorded in `runs/signoff.csv` (written by `signoff run
 --record`).
+
 Figures come from the run named beside them (`runs/table.csv` and its
 records). Run 010 is the flow of commit ee2e2e1, built in a clean clone with
 `make final`, followed by the ECO, the project's own checks and the full
@@ -45,7 +46,7 @@ signoff` itself has not yet run end to end in one build.
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench goals, sign-off of run 010 | met |
 | 16-bin evaluation | < 1,600 cycles | 1,037 cycles at full load | bench goals, sign-off of run 010 | met |
 | static IR drop | <= 3% per rail | 0.16% on VDD, 0.15% on VSS, fed at the TopMetal1 pins, at 130 mW | sign-off of run 010 | met inside the block |
-| timing models | within 3% or 50 ps of the netlist | every figure within its allowance at slow, typical and fast (worst 14 ps) | `make model-compare`, run 010 | met |
+| timing models | within 3% or 50 ps of the netlist | every figure within its allowance at slow, typical and fast (worst 14 ps); the check arcs are measured on the same netlist (integration notes) | `make model-compare`, run 010 | met |
 | outline | 1.3 tall to 1 wide, 52% at the start | 1,615 x 2,100 um core, 51.9% at the start, 63.8% after routing | floorplan check, sign-off of run 010 | met |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | floorplan check, sign-off routing check | met |
@@ -63,7 +64,7 @@ RTL comparison of sign-off fails (see below), and a change to the read tag
 pipeline of the fetch buffer is the first candidate. Any later RTL change
 needs a reason from a report, a review or a failing test.
 
-The first full pass is done. The flow runs from RTL to GDS with a planned
+Every stage of the first full pass has run. The flow goes from RTL to GDS with a planned
 clock trunk, skew repair and memory clock chains, repairs against the wire
 corners that sign-off extracts, and ends in an ECO on the routed layout that
 reads sign-off's parasitics. On run 010, functional setup and hold are met
