@@ -111,6 +111,10 @@ missing file or a line that can't be read fails the comparison.
 ``make model-compare-fails`` makes one clock-to-output arc 200 ps late in a
 copy of the typical model, and the comparison must fail on it.
 
+On run 010 after its ECO, all 2,102 figures of each corner agreed, the
+worst by 14 ps (setup of ``err_in_data[3]`` at the slow corner), and the
+planted 200 ps error was found.
+
 The setup and hold values in the models are measured on the same netlist
 and SPEF that the flat side times, so for inputs the comparison confirms
 the rework of the model rather than an independent characterization. The
