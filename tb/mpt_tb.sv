@@ -33,6 +33,7 @@ module mpt_tb;
   // A snapshot accepted at cycle c has finished its last write by c + 48,
   // with two snapshots ahead of it in the buffer and scheduler.
   localparam longint SETTLE = 48;
+  localparam longint DROP_MAXIMUM = 65535;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   // Clocks
@@ -1737,7 +1738,79 @@ module mpt_tb;
       burst_drops(13, 16, 0, total);
       apb_write(ADDR_DROP_COUNT, 32'h0);
     end
+    saturate_drops(15);
     finish_run(0);
+  endtask
+
+  // Drop owned snapshots until DROP_COUNT has passed 65,535, counting the
+  // snapshots taken as burst_drops does. The first 74,800 snapshots, of which
+  // one in eight is taken, leave the count just below its maximum, and the
+  // second burst takes it some 60 drops past, where it must hold at 65,535.
+  task automatic saturate_drops(input int bin);
+    snapshot_t full;
+    logic [31:0] drops;
+    longint owned;
+    longint dropped;
+    int count;
+    int length;
+
+    // zero the bin and count at FORGET_SHIFT 15
+    full = constant_snapshot(511);
+    watchdog_cycles = cycle + 90000;
+    traffic_on = 1'b0;
+    write_ctrl(1'b1, 3, 0, 0);
+    queue_snapshot(bin, '0, 1'b1);
+    wait_cycles(SETTLE);
+    write_ctrl(1'b1, 3, 15, 0);
+    apb_write(ADDR_DROP_COUNT, 32'h0);
+
+    // send one owned snapshot every cycle
+    owned_mode = 1;
+    owned_data[bin] = full;
+    owned_bins.delete();
+    owned_bins.push_back(bin);
+    owned_index = 0;
+    model_owned = 1'b0;
+    traffic_period = 1;
+    foreign_snapshots = 1'b0;
+    owned = 0;
+    dropped = 0;
+
+    // stop short of the maximum, then pass it
+    for (int step = 0; step < 2; step++) begin
+      longint expected;
+      length = 74800;
+      if (step == 1) begin
+        length = (dropped < DROP_MAXIMUM) ? int'(8 * (DROP_MAXIMUM + 64 - dropped) / 7) : 80;
+      end
+      send_owned(length);
+      owned += length;
+      read_count(bin, count);
+      dropped = owned - count;
+      expected = (dropped < DROP_MAXIMUM) ? dropped : DROP_MAXIMUM;
+      apb_read(ADDR_DROP_COUNT, drops);
+      $display("[%0d] %0d owned snapshots to bin %0d: %0d taken, %0d dropped, DROP_COUNT %0d",
+               cycle, owned, bin, count, dropped, drops);
+      if (drops != 32'(expected)) begin
+        fail($sformatf("DROP_COUNT reads %0d after %0d drops, expected %0d", drops, dropped, expected));
+      end
+    end
+    if (dropped < DROP_MAXIMUM + 32) begin
+      fail($sformatf("only %0d snapshots dropped, too few to pass the maximum", dropped));
+    end
+    accept_counted(bin, full, count, last_owned_sample);
+    check_bin(bin);
+
+    // clear from the maximum
+    apb_write(ADDR_DROP_COUNT, 32'h0);
+    expect_register(ADDR_DROP_COUNT, 32'h0, "DROP_COUNT cleared at its maximum");
+    write_ctrl(1'b0, 3, 0, 0);
+    traffic_on = 1'b0;
+    traffic_period = 8;
+    foreign_snapshots = 1'b1;
+    model_owned = 1'b1;
+    owned_mode = 0;
+    $display("[%0d] DROP_COUNT held at %0d with %0d drops and cleared", cycle, DROP_MAXIMUM, dropped);
   endtask
 
   // Send owned full-scale snapshots every cycle, with every fourth one
