@@ -28,6 +28,7 @@ export LAYER_PARASITICS_FILE = flow/layer_parasitics.tcl
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = flow/register_arrays.tcl
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7518
 export REMOVE_ABC_BUFFERS = 1
