@@ -124,10 +124,16 @@ module mpt_eval_fetch
     logic [ROWS-1:0]      slot_issued;
     logic                 request_valid;
     logic [7:0]           request_row;
+    logic [SLOT_BITS-1:1] request_slot_high;
     logic [31:0]          bank_data;
 
     assign eval_read_valid[k] = request_valid;
     assign eval_read_row[k] = request_row;
+
+    // Take bit 0 of the slot from the row, which is base_row plus the slot,
+    // rather than hold it twice. A second copy is merged away in synthesis
+    // and then has no partner when the netlist is compared with the RTL.
+    assign request_slot = {request_slot_high, request_row[0] ^ base_row[0]};
 
     // Match band writes to the rows of the fetched bin
     assign write_offset = bank_write_row[k] - base_row;
@@ -189,13 +195,13 @@ module mpt_eval_fetch
 
     always_ff @(posedge request_clk or negedge rst_n) begin
       if (!rst_n) begin
-        request_slot <= '0;
+        request_slot_high <= '0;
         request_row <= '0;
       end else if (start) begin
-        request_slot <= '0;
+        request_slot_high <= '0;
         request_row <= 8'(bin) * 8'(ROWS);
       end else begin
-        request_slot <= candidate_slot;
+        request_slot_high <= candidate_slot[SLOT_BITS-1:1];
         request_row <= base_row + 8'(candidate_slot);
       end
     end
