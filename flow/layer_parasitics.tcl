@@ -16,8 +16,15 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
     set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
   }
   set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
-  set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+  set_wire_rc -corner $corner -clock -resistance 0.6E-03 -capacitance [expr {1.8E-04 * $scale}]
 }
+
+# The clock wire values replace the platform's 2.49 ohm and 0.145 fF per um,
+# fitted to sign-off's slow extraction of run 010. With the platform's
+# values the placement estimate read the register clock arrivals 0.38 ns
+# late (median), with 98% of them within a spread of 0.52 ns. With these
+# the median error was under 0.05 ns and the spread 0.36 ns, the rest being
+# the detours around the memories.
 
 # Keep the platform's via resistance
 foreach via {Via1 Via2 Via3 Via4} {
