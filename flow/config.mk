@@ -66,9 +66,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 300
 export MPT_CLOCK_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
-export MPT_TRUNK_STEP = 550
+export MPT_TRUNK_STEP = 800
+export MPT_CLOCK_MAX_FANOUT = 8
+export MPT_CLOCK_REACH = 300
+export MPT_CLOCK_SPLIT_BUFFER = sg13g2_buf_8
 export MPT_SKEW_WINDOW = 0.35
-export MPT_SKEW_STAGE_DELAY = 0.1
+export MPT_SKEW_STAGE_DELAY = 0.15
 export MPT_SKEW_BUFFER = sg13g2_buf_4
 export MPT_MEMORY_CLOCK_BUFFER = sg13g2_buf_8
 export MPT_MEMORY_CLOCK_STAGE_DELAY = 0.1
@@ -78,6 +81,7 @@ export POST_CTS_TCL = flow/post_cts.tcl
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+export MIN_CLK_ROUTING_LAYER = Metal4
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.08
@@ -88,6 +92,11 @@ export CAP_MARGIN = 20
 # ECO on the routed layout
 export MPT_ECO_SETUP_MARGIN = 0.03
 export MPT_ECO_HOLD_MARGIN = 0.03
+export MPT_ECO_SKEW_WINDOW = 0.45
+export MPT_SHIFT_SDC = constraints/mpt_shift.sdc
+export MPT_RESET_REMOVAL_MARGIN = 0.1
+export MPT_RESET_DELAY_CELL = sg13g2_dlygate4sd3_1
+export MPT_RESET_REMOVAL_STAGES = 4
 export TNS_END_PERCENT = 100
 
 # Finishing

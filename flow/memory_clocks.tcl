@@ -18,9 +18,8 @@ proc mpt_driver {net} {
 }
 
 # Time the tree as it stands
-unset_propagated_clock [all_clocks]
-estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # Hang each memory ahead of its capture registers
 # The memory's clock joins the free-running net in front of the clock gate

@@ -1,15 +1,45 @@
 # Clock trunk, memory clocks and timing repair after the tree
 
+# Remove the tree builder's delay buffers
+# They balance the gated and free branches on a wire estimate that misses
+# the detours around the memories, and they laid 0.4 ns on the latest
+# branch of run 010. The flow balances the tree itself further down.
+set block [ord::get_db_block]
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match "delaybuf_*" [$inst getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr removed
+}
+puts "mpt clock: $removed delay buffers of the tree builder removed"
+
 # Replace the tree's root wire with the planned trunk
 source flow/clock_trunk.tcl
 
 detailed_placement
 
-# Delay the early leaves of the tree
-source flow/clock_skew.tcl
-
 # Hang the memory clock pins ahead of their capture registers
 source flow/memory_clocks.tcl
+
+# Split clock nets over the fanout limit or with far sinks
+source flow/clock_split.tcl
+detailed_placement
+
+# Delay the early branches of the tree
+set ::mpt_skew_window $::env(MPT_SKEW_WINDOW)
+set ::mpt_clock_estimate 1
+source flow/clock_balance.tcl
 
 # Place and connect the new clock cells
 detailed_placement
