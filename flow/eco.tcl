@@ -19,7 +19,8 @@ puts "mpt eco: $renamed nets renamed"
 
 # Read sign-off's extracted parasitics
 # Every unchanged net keeps the parasitics that sign-off judges. New and
-# changed nets are estimated from global routing.
+# changed nets have no wire parasitics in this session (EST-0027), so the
+# repairs below see only their pin loads.
 read_spef -corner slow $::env(MPT_ECO_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(MPT_ECO_PARASITICS)/fast_1p32V_m40C.spef
 puts "mpt eco: before repair"
@@ -33,10 +34,20 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Balance the clock tree on the extracted wires
+# The tree step balanced it on a placement estimate, which misses the
+# detours around the memories.
+set ::mpt_skew_window $::env(MPT_ECO_SKEW_WINDOW)
+set ::mpt_clock_estimate 0
+source flow/clock_balance.tcl
+
 # Repair slew, capacitance and fanout, then setup and hold
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(MPT_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(MPT_ECO_HOLD_MARGIN) -repair_tns 100
+
+# Delay rst_n into the core reset synchronizer for scan shift
+source flow/reset_removal.tcl
 
 # Legalize the new and resized cells
 detailed_placement
