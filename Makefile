@@ -77,10 +77,14 @@ fourstate-fails:
 	  echo "fourstate-fails: unknown outputs without a reset were detected"; \
 	fi
 
-# Clock insertion and skew at the slow corner, on the routed and extracted layout
+# Clock insertion and skew at the slow corner, on sign-off's extraction of the
+# layout after the ECO
 .PHONY: insertion
 insertion:
-	MPT_DATABASE=$(ECO_RESULTS)/6_final.odb MPT_SDC=$(ECO_RESULTS)/6_final.sdc MPT_SPEF=$(ECO_RESULTS)/6_final.spef \
+	signoff run $(CONFIG) --only parasitics -D base=$(FLOW_RESULTS) -D results=$(ECO_RESULTS) --out build/signoff-insertion \
+	  || test -s build/signoff-insertion/parasitics/slow_1p08V_125C.spef
+	MPT_DATABASE=$(ECO_RESULTS)/6_final.odb MPT_SDC=$(ECO_RESULTS)/6_final.sdc \
+	  MPT_SPEF=build/signoff-insertion/parasitics/slow_1p08V_125C.spef \
 	  openroad -threads 4 -exit -no_splash -no_init scripts/clock_insertion.tcl
 
 # Scan shift through every chain, and its case with broken chains that must fail
