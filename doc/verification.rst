@@ -94,7 +94,7 @@ Runs
 ====
 
 The run is chosen with ``+test=NAME``. All eight runs together simulate
-about 1.1 ms and take a few seconds.
+about 1.9 ms and take a few seconds.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +120,10 @@ about 1.1 ms and take a few seconds.
    * - ``lanes``
      - Refusal of every mask with four lanes or fewer. Under each five-lane mask, full-rate traffic without a drop, a
        capture and an evaluation of a bin updated every 8 cycles, a whole bin read back and a burst with its drops
-       counted exactly. Then ``LANE_ENABLE`` retried after ``ENABLE`` falls with two snapshots buffered, and exact
-       drop counts over three bursts with a clearing write between them.
+       counted exactly. Then ``LANE_ENABLE`` retried after ``ENABLE`` falls with two snapshots buffered, exact
+       drop counts over three bursts with a clearing write between them, and ``DROP_COUNT`` saturation: after
+       65,448 counted drops it must read exactly that, after 65,596 it must read 65,535, the bin must match the
+       model at the counted number of updates, and a write must clear the counter from its maximum.
      - ``LANE_ENABLE``, ``DROP_COUNT``, address map
      - R1, R4
    * - ``arith``
@@ -210,7 +212,18 @@ any run moves by even one cycle under either of them.
   shows it.
 - ``served[4]`` stuck at 1 in the scheduler's ``emptied`` logic was run
   under every five-lane mask with full-rate traffic, bursts, captures and
-  evaluations, and changed nothing that the ports show.
+  evaluations, and changed nothing that the ports show. It could only
+  matter if ``finishing`` rose early, which needs bank 4 on its last pair,
+  unserved, while every other bank is empty. The schedule depends only on
+  the lane mask, because each snapshot starts from index 0 and
+  ``LANE_ENABLE`` cannot change while the scheduler is busy. Stepping one
+  snapshot through every mask of four to six lanes at L = 6 and four to
+  seven at L = 7 showed ``finishing`` unchanged in every cycle, so no test
+  at the ports can catch this mutant.
+- A test that catches ``eval_clear[3]`` would have to see a read's turn
+  move by a cycle, and the specification gives no exact APB latency. The
+  bank wrapper's same-row assertion catches it, but the mutants check runs
+  without assertions.
 
 Scan shift simulation
 =====================
@@ -270,7 +283,6 @@ are in no chain, are not tested.
 What is not tested
 ==================
 
-- ``DROP_COUNT`` saturation at 65,535, which needs about 65,000 drops.
 - A ``DROP_COUNT`` write in the same cycle as a drop, whose outcome the
   interface specification does not give.
 - A ``BIN_SELECT`` change while a start is pending. The bench records the
