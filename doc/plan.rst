@@ -352,26 +352,46 @@ first stage of a synchronizer.
 Clock tree
 ----------
 
-The ``clk`` tree is built in four steps, all at the slow corner.
+The ``clk`` tree is built in these steps, all at the slow corner.
 
 1. The memory clock pins are taken off the net, and the tree builder
    clusters the registers and clock gates in groups of at most 8 (the
    Liberty fanout limit) within 60 um, with ``sg13g2_buf_16``,
    ``sg13g2_buf_8`` and ``sg13g2_buf_4`` and a buffer at least every
    300 um. Clock gates sit at one level, right below the clock gate tree.
-2. The wire from the south pin to the tree's roots is replaced by a trunk
+2. The tree builder's own delay buffers are removed. They balance the gated
+   and free-running branches on a wire estimate that misses the detours
+   around the memories, and in run 010 they added 0.4 ns to the latest
+   branch.
+3. The wire from the south pin to the tree's roots is replaced by a trunk
    of ``sg13g2_buf_16`` buffers. It climbs the west column to the middle of
    the band and then runs east to the roots, with a buffer beside the pin and
-   at most 550 um between buffers. The trunk is about 1.7 mm long.
-3. Every leaf net whose registers arrive more than 0.35 ns before the latest
-   register gets ``sg13g2_buf_4`` delay buffers between the leaf buffer and
-   its registers, one for each 0.1 ns of shortfall. This levels the
-   free-running registers and the shallow gated branches with the deepest
-   gated branches.
+   at most 800 um between buffers. The trunk is about 1.8 mm long.
 4. Each memory's clock pins are driven from the free-running net in front
    of the clock gate of its capture registers, through a chain of
    ``sg13g2_buf_8`` buffers sized so that the memory is clocked about 0.05
    to 0.15 ns before those registers.
+5. Every clock net with more than 8 loads, or with a register or clock
+   gate more than 300 um from its driver, is split into groups of at most
+   8 loads within 300 um. Where the driver is a buffer whose input net has
+   room, the buffer is cloned beside each group, so the group keeps its
+   depth in the tree. Otherwise each group gets an ``sg13g2_buf_8`` of its
+   own.
+6. The tree is balanced from the top down. A branch whose sinks all arrive
+   more than 0.35 ns before the latest sink gets a chain of
+   ``sg13g2_buf_4`` in front of its driver, as long as its own latest sink
+   stays below the overall latest. Early sinks that share a net with later
+   ones get a buffer of their own. Three rounds are made, each on a new
+   estimate.
+
+Clock nets are routed on Metal4 and Metal5, and the wire estimate for clock
+nets uses 0.6 ohm and 0.2 fF per um at the slow corner. These values were
+fitted to sign-off's extraction of run 010, where they read the register
+clock arrivals within 0.05 ns (median) instead of 0.38 ns late.
+
+The ECO balances the tree once more on sign-off's extraction, with a window
+of 0.45 ns, because the estimate still misses the detours around the
+memories by up to 0.45 ns.
 
 The insertion delay limit of 2.7 ns and the skew limit of 0.6 ns apply to
 every register clock pin and memory clock pin of ``clk`` at the slow
