@@ -390,7 +390,7 @@ fitted to sign-off's extraction of run 010, where they read the register
 clock arrivals within 0.05 ns (median) instead of 0.38 ns late.
 
 The ECO balances the tree once more on sign-off's extraction, with a window
-of 0.45 ns, because the estimate still misses the detours around the
+of 0.4 ns, because the estimate still misses the detours around the
 memories by up to 0.45 ns.
 
 The insertion delay limit of 2.7 ns and the skew limit of 0.6 ns apply to

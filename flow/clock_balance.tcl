@@ -87,7 +87,7 @@ proc mpt_balance {net shift target latest stage_delay max_stages cell} {
   }
   set need [expr {$target - ($earliest + $shift)}]
   set headroom [expr {$latest - ($net_latest + $shift) - 0.05}]
-  set stages [expr {min($max_stages, int(floor(min($need, $headroom) / $stage_delay)))}]
+  set stages [expr {min($max_stages, int(floor(min($need + $stage_delay / 2, $headroom) / $stage_delay)))}]
   if {$stages > 0} {
     mpt_pad_net $net $stages $cell
     set shift [expr {$shift + $stages * $stage_delay}]

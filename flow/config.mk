@@ -92,7 +92,7 @@ export CAP_MARGIN = 20
 # ECO on the routed layout
 export MPT_ECO_SETUP_MARGIN = 0.03
 export MPT_ECO_HOLD_MARGIN = 0.03
-export MPT_ECO_SKEW_WINDOW = 0.45
+export MPT_ECO_SKEW_WINDOW = 0.4
 export MPT_SHIFT_SDC = constraints/mpt_shift.sdc
 export MPT_RESET_REMOVAL_MARGIN = 0.1
 export MPT_RESET_DELAY_CELL = sg13g2_dlygate4sd3_1
