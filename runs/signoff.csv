@@ -9,11 +9,11 @@ mpt,core_area_um2,3.3845e+06
 mpt,die_area_um2,3.46384e+06
 mpt,excepted_endpoints,300
 mpt,exceptions,9
-mpt,hold_slack_ns,-0.197449
+mpt,hold_slack_ns,-0.175531
 mpt,max_delays_ns,67.518
 mpt,period_ns,7.518
 mpt,power_mw,130.176
-mpt,setup_slack_ns,0.018306
+mpt,setup_slack_ns,0.271843
 mpt,synth_cells,132283
 mpt,timed_endpoints,42593
 mpt,wire_length_um,5.13059e+06
