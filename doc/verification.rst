@@ -258,17 +258,17 @@ The kit's flop models have no delays, so each flop is given a 0.1 ns delay
 on Q. Without it, a flop deeper in the clock tree takes its neighbour's new
 value in the same time step.
 
-======================  =====  ======  =======  ===================  ======
-netlist                 chain  clock   length   bits at ``scan_out``  result
-======================  =====  ======  =======  ===================  ======
-after clock tree        0-6    clk     1,412    1,445 each            pass
-after clock tree        7      pclk    82       115                   pass
-routed, after the ECO   0-6    clk     1,412    1,445 each            pass
-routed, after the ECO   7      pclk    82       115                   pass
-======================  =====  ======  =======  ===================  ======
+=====================  =====  =====  ======  ====================  ======
+netlist                chain  clock  length  bits at ``scan_out``  result
+=====================  =====  =====  ======  ====================  ======
+after clock tree       0-6    clk    1,412   1,445 each            pass
+after clock tree       7      pclk   82      115                   pass
+routed, after the ECO  0-6    clk    1,412   1,445 each            pass
+routed, after the ECO  7      pclk   82      115                   pass
+=====================  =====  =====  ======  ====================  ======
 
 The first two rows come from the clock-tree netlist of the stock tree's run
-(run 007's database), the last two from the final netlist of run 010. The run takes about 6 minutes and 1 GB. ``make
+(run 007's database), the last two from the final netlist of run 010, and run 011 gave the same. The run takes about 6 minutes and 1 GB. ``make
 scan-shift-fails`` opens one scan input in chain 1, makes a flop of chain 3
 skip its predecessor, and swaps two neighbours of chain 5 in a copy of the
 definition. The simulation must then fail on exactly those three chains,
