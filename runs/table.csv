@@ -11,3 +11,6 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 008,2673245 (sign-off configuration ee2e2e1),GDS and full sign-off (stock tree),64760,1615 x 2100,51.9,,-0.56 (sign-off; flow -0.10),-3.71,-0.04 (fast; shift removal -0.29),0,0 (sign-off drc and routing pass),1507900,008-first-routed-signoff.rst
 009,6df4981,GDS (planned tree),64760,1615 x 2100,51.9,,0.00 (global route),0.00,,0,0 (router),,009-planned-clock-tree.rst
 010,ee2e2e1 (ECO and sign-off e603792),GDS after ECO and full sign-off,64760,1615 x 2100,51.9,63.8,+0.018 (sign-off func slow),0.00,+0.005 (fast; shift removal -0.20),0,0 (drc 0; router 0),1486962,010-extraction-corners-and-eco.rst
+011,4d0ac35,make signoff end to end (GDS after ECO and full sign-off),64760,1615 x 2100,51.9,,+0.272 (sign-off func slow),0.00,+0.016 (fast; shift removal -0.18),0,0 (drc 0; router 0),1487369,011-first-make-signoff.rst
+012,865ce42 ECO on run 010's routed layout,ECO with clock balance,64760,1615 x 2100,51.9,,+0.05 (ECO estimate),0.00,+0.03 (ECO estimate),0,0 (router),,012-eco-clock-balance.rst
+013,fc44ef4 flow from run 010's placement (balance before rounding),GDS after ECO; sign-off slack clocks electrical only,64760,1615 x 2100,51.9,,-0.227 (sign-off func slow; recovery only),-0.50,+0.020 (fast; shift met),0,0 (router),,013-rebuilt-clock-tree.rst
