@@ -96,17 +96,25 @@ shift  fast    +21.19      +0.020
 The clock fanout limit and the shift removal are met, skew is met, clock
 pin slew is over on one register instead of 45, and insertion is 7 ps over
 its limit. The only setup miss is new: the recovery of the core reset's
-release into six registers of the evaluation unit. The balance padded the
-root of the register tree, where the reset synchronizer sits, so the
-release now leaves about 0.6 ns later than in run 011. The ECO's own timing
-read it as met, because the reset nets that its repairs changed carry no
-wire in its session.
+release into six registers of the evaluation unit. On the worst path the
+test-mode reset multiplexer (an ``sg13g2_mux2_1``) drives 286 fF with a
+1.8 ns slew, the far pins then need 0.79 ns of recovery time, and the
+synchronizer is clocked at 2.54 ns against 2.07 ns at the capture register,
+which the balance allows within its window::
+
+    0.3493    2.8873 ^ u_core_reset.second_stage$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+    1.4103    4.2976 ^ _233879_/X (sg13g2_mux2_1)
+   -0.7882    8.7101   library recovery time
+              -0.2274   slack (VIOLATED)
+
+The ECO's own timing read it as met, because the reset nets that its
+repairs changed carry no wire in its session.
 
 Next
 ----
 
-- Keep the reset synchronizer's launch early, or repair the reset release
-  tree against recovery before routing.
+- Buffer the reset multiplexer's output, which no repair step sized for
+  recovery, or clock the reset synchronizer early within the skew window.
 - Split upper tree nets with long wires, such as the 8-load, 0.47 pF net on
   the latest branch, by cloning as the leaves are, to win the last 7 ps of
   insertion.

@@ -76,8 +76,9 @@ but none yet in a full `make signoff`:
   and the ECO: skew 0.585 ns, insertion 2.707 ns, the clock fanout limit
   met, clock pin slew over on one register (160 ps), and the shift removal
   met. It also showed a new miss, recovery of the core reset's release at
-  -0.23 ns on six registers, because the balance delays the register tree
-  where the reset synchronizer sits.
+  -0.23 ns on six registers: the test-mode reset multiplexer drives 286 fF
+  with a 1.8 ns slew, and the balance left the synchronizer clocked 0.47 ns
+  after those registers.
 - The ECO balances the tree again on sign-off's extraction (run 012: skew
   0.785 to 0.586 ns on run 010's layout) and delays `rst_n` into the core
   reset synchronizer for mode `shift` (+0.86 ns of removal slack at slow and
