@@ -94,7 +94,8 @@ Findings of the first review
      - Registers that drive macro inputs sit in the band, and hold is repaired at both corners. One or two delay cells
        a pin are budgeted.
      - run 010: hold repaired at the slow and fast corners with sign-off's wire corners (1,762 hold buffers after the
-       tree, 8 at global route, 4 in the ECO); hold at every corner is judged by the sign-off run of run 010
+       tree, 8 at global route, 4 in the ECO); hold at every corner is judged by the sign-off runs of runs 010 and
+       011 (met, +0.016 ns at fast in run 011)
    * - R11
      - Without reading ahead, a 16-bin evaluation at full load takes 1,110 to 1,200 cycles.
      - medium
@@ -104,8 +105,8 @@ Findings of the first review
      - The south stack alone is 695 um tall, so the clock trunk from the south pin to the band is at least 0.7 mm.
      - low
      - The clock budget uses 0.7 mm.
-     - ``make insertion`` on the routed layouts of runs 008 to 010; the planned trunk is 1.67 mm long, and the
-       insertion limit is still missed (runs 009 and 010)
+     - ``make insertion`` on the routed layouts of runs 008 to 013; the planned trunk is 1.8 mm long, and the
+       insertion limit is still missed, by 7 ps in run 013
 
 Findings of the second review
 =============================
