@@ -133,21 +133,146 @@ pin          frequency                   what the chip provides
 ``presetn``  asynchronous assertion      released synchronously inside
 ===========  ==========================  =================================================
 
-Each reset may be pulsed alone. The interface specification
-(*lammergeier-MPT interface*, section Resets) gives what each port does
-meanwhile and the first cycle at which it accepts a transfer again.
+Clock insertion delay
+---------------------
+
+Balance the ``clk`` pins of the eight instances to one another. The port
+budgets of the snapshot bus and the error chain count from the mean clock
+arrival at each instance's registers, so skew between the ``clk`` pins of
+two neighbours comes out of the time left for the channel wire between
+them.
+
+The table gives the clock arrival at the register clock pins of ``clk``,
+from the ``clk`` pin, in run 013 (the rebuilt clock tree after its ECO) on
+sign-off's extraction. The mean is sign-off's ``clock_arrival_clk`` figure
+of that run, and the earliest and latest pins come from the same timing
+run. The figures hold no on-chip variation.
+
+========  =========  =============  ===========  ===========
+corner    mean (ns)  earliest (ns)  latest (ns)  spread (ns)
+========  =========  =============  ===========  ===========
+slow      2.22       2.02           2.58         0.56
+typical   1.46       1.31           1.74         0.43
+fast      1.03       0.90           1.25         0.35
+========  =========  =============  ===========  ===========
+
+``make insertion`` applies the 5% late derate of the constraints and also
+counts the memory clock pins. On the same layout it reads 2.707 ns at the
+latest pin and 0.585 ns of spread at the slow corner. Skew meets the
+specification's 0.6 ns, and insertion is 7 ps over its 2.7 ns, which is
+listed as open. The mean arrival of ``pclk`` is 0.47 ns at slow, 0.30 ns at
+typical and 0.20 ns at fast.
+
+Run 013 took run 010's placement through the new tree, routing and the ECO,
+and was not a full ``make signoff``. The figures will be renewed from the
+release build.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own clock domain, so the clock must run when the reset
+is released. Hold ``test_mode`` and ``scan_en`` at 0 in functional
+operation, because ``test_mode`` bypasses the synchronizers. Each instance
+synchronizes ``rst_n`` itself, so instances released by one chip reset can
+leave reset one ``clk`` cycle apart.
+
+Edges are numbered from 1, edge 1 being the first rising edge at which the
+reset pin is sampled high. The first accepted transfers are those of the
+interface specification (*lammergeier-MPT interface*, section Resets), which
+the bench checks. The outputs without a reset are read from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - output
+     - while the reset is low
+     - after release
+   * - ``snap_out_tvalid``
+     - low (``rst_n``)
+     - repeats ``snap_in_tvalid`` 2 cycles later, from the snapshot sampled
+       at ``clk`` edge 3
+   * - ``snap_out_tdata``, ``snap_out_tuser``
+     - keep their last value, no reset
+     - meaningful only while ``snap_out_tvalid`` is high
+   * - ``err_in_ready``
+     - low (``rst_n``)
+     - high after ``clk`` edge 3, so the first word is taken at edge 4
+   * - ``err_out_valid``
+     - low (``rst_n``)
+     - first word offered no earlier than ``clk`` edge 4
+   * - ``err_out_data``
+     - keeps its last value, no reset
+     - meaningful only while ``err_out_valid`` is high
+   * - ``apb_pready``
+     - low (``presetn``)
+     - the access phase sampled at ``pclk`` edge 3 is answered first, after
+       a few wait states
+   * - ``apb_prdata``, ``apb_pslverr``
+     - 0 (``presetn``)
+     - valid with ``apb_pready``
+   * - ``scan_out``
+     - follows the last register of its chain
+     - no function outside scan shift
+
+A reset of ``rst_n`` alone clears the core. The registers return to their
+reset values, so ``CTRL.ENABLE`` and ``CTRL.BIN_SELECT`` are 0, and the
+clear engine writes zeros to the covariance and the weights.
+``STATUS.READY`` rises about 210 cycles after release. The APB port stays
+up meanwhile. The bridge answers every access with ``apb_pslverr`` except
+reads of ``BRIDGE_STATUS``, which return ``CORE_IN_RESET`` = 1, and an
+access that was already in the core when ``rst_n`` fell also ends with
+``apb_pslverr``. This goes on for two to three ``pclk`` edges after release,
+and memory accesses are refused until ``READY``. After every ``rst_n``, poll
+``BRIDGE_STATUS`` and then ``STATUS.READY``, and write ``CTRL`` and the
+weights again.
+
+The reset also reaches the chain. The instance stops repeating snapshots
+while ``rst_n`` is low, so the instances east of it see none for that time.
+The error words in its skid buffer, queue and output register are lost. Its
+western neighbour sees ``err_in_ready`` low and keeps its words, and that
+neighbour's evaluation waits once its own queue is full.
+
+A reset of ``presetn`` alone leaves the core running with its configuration,
+and the snapshot bus and the error chain carry on. An access that the bridge
+had already handed to the core completes there, and after release the bridge
+holds the next access in wait states until the core has finished it.
 
 Chaining
 ========
 
+Give each instance a different ``CTRL.BIN_SELECT``, from 0 to 7, so that
+each of the 128 bins is owned by one instance. An instance owns the bins
+whose low three bits equal its ``BIN_SELECT``, whatever its place in the
+row, and its error words carry the global bin number ``8b + BIN_SELECT`` in
+bits 47:41. The simplest choice is ``BIN_SELECT`` = k for instance k,
+counted from the west. ``BIN_SELECT`` and ``ENABLE`` reset to 0, so write
+them after every ``rst_n``.
+
 The snapshot bus has no backpressure. Drive ``snap_in`` of the westmost
 instance from the channelizer and leave ``snap_out`` of the eastmost
-unconnected. Each instance adds exactly 2 cycles to the snapshot path, so
-the last of eight sees a snapshot 14 cycles after the first.
+unconnected. Each instance adds 2 cycles to the snapshot path, whatever its
+configuration, whether or not it owns the bin, and also before ``READY``.
+Instance k therefore sees a snapshot 2k cycles after the westmost, and the
+last of eight sees it 14 cycles after the first.
 
-The error chain is valid/ready. Tie ``err_in_valid`` of the westmost
-instance low and consume ``err_out`` of the eastmost in the array
-controller. A word crosses an instance in 2 cycles when nothing contends.
+The error chain is valid/ready. Tie ``err_in_valid`` and ``err_in_data`` of
+the westmost instance low, leave its ``err_in_ready`` unconnected, and
+consume ``err_out`` of the eastmost in the array controller. Each instance
+takes words from ``err_in`` into a two-entry skid buffer, with
+``err_in_ready`` driven from a register, and merges them with its own
+16-entry queue into the output register that drives ``err_out``. When both
+hold a word they take turns. A word crosses an instance in 2 cycles when
+nothing contends, so on an idle chain a word from the westmost reaches the
+controller 14 cycles after it leaves the westmost.
+
+Words of one evaluation leave in bin order, but words of different
+instances interleave, so the controller must identify each word by its bin
+number and not by its place in the stream. When the controller holds ``err_out_ready`` low,
+the eastmost instance fills its output register, skid buffer and queue and
+then lowers ``err_in_ready``. The stall passes west one instance at a time,
+and each evaluation waits when its queue is full. No word is dropped.
 
 Both buses are timed with 3.0 ns of input and output delay at each instance
 edge, which leaves about 1.5 ns for the channel wire between two instances.
@@ -159,9 +284,66 @@ Each instance is an APB3 slave with a 12-bit byte address. Decode ``psel``
 for each instance on the chip. The port budgets assume 10 ns of input and
 output delay for the controller across the die.
 
-Supplies
-========
+Power
+=====
 
-``VDD`` and ``VSS`` are on vertical TopMetal1 straps that the chip grid
-reaches from TopMetal2. The static IR drop inside the block is held to the
-part of the chip's budget that the block is given.
+``VDD`` and ``VSS`` leave the block on vertical TopMetal1 straps, which are
+its supply pins. Each strap is 2.2 um wide and runs the height of the core.
+The two nets alternate 37.8 um apart, so each repeats every 75.6 um, and the
+LEF of run 011 has 22 ``VSS`` straps, the first centred 23.68 um from the
+west edge, and 21 ``VDD`` straps, the first at 61.48 um. Inside the block
+the straps reach the Metal1 rails of the cells, and the Metal4 supply pins
+of the memories through horizontal Metal5 straps.
+
+Run your TopMetal2 straps horizontally across the instance and drop TopVia2
+vias wherever one crosses a strap of its own net. The block has no
+TopMetal2 shape.
+
+Sign-off of run 011 measured a static IR drop of 0.16% on ``VDD`` (1.92 mV)
+and 0.14% on ``VSS`` (1.69 mV) at the typical corner (1.2 V), with the
+130 mW of the bench's workload and without glitch power. The sign-off
+configuration names no feed points, so each net was fed along the whole
+length of every TopMetal1 strap. The drop along TopMetal1 between your vias
+is therefore not in these figures. It can be estimated as follows. A
+``VDD`` strap carries about 5.2 mA (108 mA over 21 straps), and TopMetal1
+has 0.021 ohm per square, which is 9.5 mohm per um on a 2.2 um strap. With
+the current drawn evenly along the strap and vias every P um, the peak drop
+between two vias is r i P^2 / 8, where r is the strap's resistance per um
+and i is about 2.5 uA per um. That is 0.26 mV (0.02%) at P = 300 um and
+2.9 mV (0.24%) at P = 1,000 um.
+
+The specification allows 3% of static drop per rail, and the drops of the
+chip and the block add. Of that, the block takes 0.16% on ``VDD`` and
+0.14% on ``VSS``, which leaves 2.84% and 2.86% to the chip, from its supply to
+the TopMetal1 straps, including the TopMetal1 between your vias. The
+block's own sign-off holds it to the whole 3%, so budget with the measured
+figures and not with that limit. They will be renewed from the release
+build.
+
+Placement and chip-level work
+=============================
+
+The outline is 1,633.44 by 2,120.58 um in the LEF of run 011. The LEF
+obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so your
+routing can cross the instance only on TopMetal2. The bus pins are on
+Metal3 on the west and east edges, within the height of the central band.
+The APB pins are on Metal2 on the north edge and the clock, reset and scan
+pins on Metal2 on the south edge, both over the west column. The pin order
+file gives the edge, layer and offset of each pin.
+
+The block's rows stop 10.08 um inside the west and east edges and 11.34 um
+inside the north and south edges, so no cell or well of the block lies
+within 10 um of the outline. The instance needs no placement halo for its
+own sake, and your cells can be placed up to the outline.
+
+These are left to the chip:
+
+* TopMetal2, for the supply grid and for any signal that crosses the
+  instance.
+* Density fill. The GDS holds no metal or active fill, since the flow runs
+  without density fill, and the block's DRC run left the density rules out.
+  Fill the instance with the rest of the chip and check density there. The
+  SPEF and the Liberty models hold no fill capacitance.
+* Antennas at the boundary. The block's antenna check (sign-off of run 011)
+  covers only the wires inside the outline. A net that crosses the outline
+  is checked at the chip, where your wire joins the block's.
