@@ -85,3 +85,8 @@ max = 3
 [[goal]]
 figure = "bench_error_passthrough_cycles"
 max = 3
+
+# Outline at 52% starting utilization of the frozen RTL: 1,615 x 2,100 um core
+[[goal]]
+figure = "die_area_um2"
+max = 3470000
