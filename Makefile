@@ -32,15 +32,18 @@ early: place
 ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails early
 
 # Full sign-off from a clean checkout, with the project's own checks
-# Every own check runs even when another fails, and the sign-off run follows,
-# so that one build lists every miss. The exit status is the own checks'.
+# Every own check runs even when another fails, beside the sign-off run, so
+# that one build lists every miss. Their log is printed after the sign-off
+# run ends. The exit status is the own checks'.
 OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
 signoff: eco
-	@$(MAKE) --no-print-directory -k own-checks; status=$$?; \
+	@$(MAKE) --no-print-directory -k own-checks > build/own-checks.log 2>&1 & checks=$$!; \
 	signoff run $(CONFIG) -D base=$(FLOW_RESULTS) -D results=$(ECO_RESULTS); \
+	wait $$checks; status=$$?; \
+	echo "own checks, from build/own-checks.log:"; cat build/own-checks.log; \
 	exit $$status
 
 # ECO on the routed layout, with sign-off's extracted parasitics
