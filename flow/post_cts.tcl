@@ -53,6 +53,12 @@ read_sdc $::env(MPT_SDC_FILE)
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
+# Drive the resets from strong buffers
+source flow/reset_tree.tcl
+
+# Buffer far memory inputs
+source flow/memory_inputs.tcl
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
