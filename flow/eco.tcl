@@ -18,9 +18,7 @@ foreach net [$block getNets] {
 puts "mpt eco: $renamed nets renamed"
 
 # Read sign-off's extracted parasitics
-# Every unchanged net keeps the parasitics that sign-off judges. New and
-# changed nets have no wire parasitics in this session (EST-0027), so the
-# repairs below see only their pin loads.
+# Every unchanged net keeps the parasitics that sign-off judges.
 read_spef -corner slow $::env(MPT_ECO_PARASITICS)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(MPT_ECO_PARASITICS)/fast_1p32V_m40C.spef
 puts "mpt eco: before repair"
@@ -41,13 +39,33 @@ set ::mpt_skew_window $::env(MPT_ECO_SKEW_WINDOW)
 set ::mpt_clock_estimate 0
 source flow/clock_balance.tcl
 
+# Delay the resets into their synchronizers for scan shift
+# This reads the shift constraints alone and clears the timer, so it comes
+# before any net is estimated.
+source flow/reset_removal.tcl
+
+# Estimate the nets that the repairs change
+# Without this, a new or changed net has no wire in this session
+# (EST-0027), and run 013's ECO put sg13g2_buf_1 fanout buffers on reset
+# nets that came out at 270 fF and 1.7 ns of slew. The source is set
+# without estimating, so every unchanged net keeps its extraction.
+est::set_parasitics_src placement
+
 # Repair slew, capacitance and fanout, then setup and hold
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(MPT_ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(MPT_ECO_HOLD_MARGIN) -repair_tns 100
+puts "mpt eco: after repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
-# Delay rst_n into the core reset synchronizer for scan shift
-source flow/reset_removal.tcl
+# Mend the slew and capacitance misses that repair_design leaves
+source flow/electrical_repair.tcl
+puts "mpt eco: after pin repair"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Legalize the new and resized cells
 detailed_placement
@@ -73,7 +91,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-puts "mpt eco: after repair, with estimates for the changed nets"
+puts "mpt eco: after routing, with placement estimates for the changed nets"
 report_worst_slack -max
 report_worst_slack -min
 report_tns

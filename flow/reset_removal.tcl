@@ -28,43 +28,45 @@ read_sdc $::env(MPT_SHIFT_SDC)
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 
-# Report the checks from rst_n and return the pins below the margin
+# Report the checks from the reset ports and return the pins below the margin
 proc reset_checks {label margin} {
   set short {}
-  foreach corner {slow fast} {
+  foreach port $::env(MPT_RESET_PORTS) {
+    foreach corner {slow fast} {
 
-    # Removal and hold
-    set slacks {}
-    foreach end [find_timing_paths -from [get_ports rst_n] -path_delay min -scenes $corner \
-                   -group_path_count 100000 -endpoint_path_count 1] {
-      dict set slacks [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]
-    }
-    if {![dict size $slacks]} {
-      error "reset removal: rst_n starts no removal or hold check at the $corner corner"
-    }
-    set below 0
-    dict for {pin slack} $slacks {
-      if {$slack < $margin} {
-        puts [format "reset removal: %s, %s, %s %.3f ns" $label $corner $pin $slack]
-        incr below
-        if {$pin ni $short} {
-          lappend short $pin
+      # Removal and hold
+      set slacks {}
+      foreach end [find_timing_paths -from [get_ports $port] -path_delay min -scenes $corner \
+                     -group_path_count 100000 -endpoint_path_count 1] {
+        dict set slacks [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]
+      }
+      if {![dict size $slacks]} {
+        error "reset removal: $port starts no removal or hold check at the $corner corner"
+      }
+      set below 0
+      dict for {pin slack} $slacks {
+        if {$slack < $margin} {
+          puts [format "reset removal: %s, %s, %s %.3f ns" $label $corner $pin $slack]
+          incr below
+          if {$pin ni $short} {
+            lappend short $pin
+          }
         }
       }
-    }
-    set worst [tcl::mathfunc::min {*}[dict values $slacks]]
+      set worst [tcl::mathfunc::min {*}[dict values $slacks]]
 
-    # Recovery and setup
-    set ends [find_timing_paths -from [get_ports rst_n] -path_delay max -scenes $corner -sort_by_slack]
-    if {![llength $ends]} {
-      error "reset removal: rst_n starts no recovery or setup check at the $corner corner"
+      # Recovery and setup
+      set ends [find_timing_paths -from [get_ports $port] -path_delay max -scenes $corner -sort_by_slack]
+      if {![llength $ends]} {
+        error "reset removal: $port starts no recovery or setup check at the $corner corner"
+      }
+      set recovery [sta::time_sta_ui [[lindex $ends 0] slack]]
+      if {$recovery < 0} {
+        error [format "reset removal: recovery from %s has %.3f ns of slack at the %s corner" $port $recovery $corner]
+      }
+      puts [format "reset removal: %s, %s, %s, removal and hold %.3f ns worst, %d of %d below %.3f ns, recovery and setup %.3f ns worst" \
+              $label $port $corner $worst $below [dict size $slacks] $margin $recovery]
     }
-    set recovery [sta::time_sta_ui [[lindex $ends 0] slack]]
-    if {$recovery < 0} {
-      error [format "reset removal: recovery from rst_n has %.3f ns of slack at the %s corner" $recovery $corner]
-    }
-    puts [format "reset removal: %s, %s, removal and hold %.3f ns worst, %d of %d below %.3f ns, recovery and setup %.3f ns worst" \
-            $label $corner $worst $below [dict size $slacks] $margin $recovery]
   }
   return $short
 }
