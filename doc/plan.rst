@@ -398,6 +398,48 @@ every register clock pin and memory clock pin of ``clk`` at the slow
 corner. The ``pclk`` tree has about 80 registers and is built by the tree
 builder alone.
 
+Reset distribution
+------------------
+
+Each reset synchronizer sits beside its reset pin, and its test-mode
+multiplexer drives the whole reset net. In the clock tree step the
+multiplexer becomes an ``sg13g2_mux2_2`` and drives an ``sg13g2_buf_16``
+beside it, which drives the buffer tree that placement built. Without that
+buffer the multiplexer drove the first wire of the core reset, about
+900 um, at a 1.8 ns slew in run 013, and the release missed recovery by
+0.23 ns. The recovery and removal checks are setup and hold checks to the
+timer, so the timing repair after the tree sizes the rest of the reset
+tree in mode ``func``.
+
+In mode ``shift`` the reset pins reach the registers through the
+multiplexers, and the clock arrives at the synchronizers late in the tree.
+The ECO times ``rst_n`` and ``presetn`` in that mode alone and delays the
+branch into each synchronizer with ``sg13g2_dlygate4sd3_1`` cells until
+removal has 0.1 ns of slack at the slow and fast corners.
+
+Memory inputs
+-------------
+
+The placement estimate misses the detours that routes take around the
+memory strips, so a memory input driven from far away can come out over its
+0.6 ns slew limit after routing. In run 013 the two that did were driven
+from 513 and 580 um at an estimated 0.32 ns. In the clock tree step every
+memory input driven from more than 400 um away gets an ``sg13g2_buf_4``
+beside its pin, unless it has less than 1 ns of setup slack.
+
+ECO
+---
+
+The ECO works on the routed layout with sign-off's extraction of it. In
+order, it balances the clock tree, delays the resets for mode ``shift``,
+repairs slew, capacitance and fanout, then setup and hold, and mends the
+pins that are still over a slew or capacitance limit one by one: a
+stronger driver of the same family, or a buffer beside a load pin. Nets
+that these steps change are estimated from placement, while every other
+net keeps its extraction. The changed nets are then routed incrementally
+and the antennas repaired. The log gives the slack and the limit misses
+after each step.
+
 Floorplan
 =========
 
