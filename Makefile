@@ -14,6 +14,7 @@ ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mpt/eco
 MPT_VIEW_DB = $(ECO_RESULTS)/6_final.odb
 MPT_VIEW_GDS = $(ECO_RESULTS)/6_final.gds
 include flow/views.mk
+include flow/handoff.mk
 
 # Testbench on the RTL
 bench:
@@ -35,7 +36,7 @@ ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails
 # Every own check runs even when another fails, beside the sign-off run, so
 # that one build lists every miss. Their log is printed after the sign-off
 # run ends. The exit status is the own checks'.
-OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails
+OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails handoff handoff-fails
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 

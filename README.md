@@ -117,8 +117,8 @@ changes nothing at the ports and one of which only the bank wrapper's
 assertion sees (verification notes, Mutants).
 
 Not covered by a check: glitch power, density fill (the DRC run leaves
-density out), shift timing of the Liberty models (there is no shift model),
-and antenna values in the LEF abstract.
+density out), and shift timing of the Liberty models (there is no shift
+model).
 
 ## Layout of the repository
 
