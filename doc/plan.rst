@@ -366,18 +366,28 @@ The ``clk`` tree is built in these steps, all at the slow corner.
 3. The wire from the south pin to the tree's roots is replaced by a trunk
    of ``sg13g2_buf_16`` buffers. It climbs the west column to the middle of
    the band and then runs east to the roots, with a buffer beside the pin and
-   at most 800 um between buffers. The trunk is about 1.8 mm long.
-4. Each memory's clock pins are driven from the free-running net in front
+   at most 1,200 um between buffers. The trunk is about 1.8 mm long. Each
+   buffer's own delay outweighs the wire's here: 1,200 um of clock wire adds
+   about 0.09 ns, and dropping the third buffer took 0.06 ns off the latest
+   sink on run 013's placement.
+4. The trees below clock gates of more registers than their depth needs
+   are rebuilt. The tree builder gives each gated net a binary tree with
+   four loads a buffer, so gates of 66 to 167 registers got four levels.
+   The registers are clustered again, at most 8 within 300 um a
+   ``sg13g2_buf_16``, and the clusters at most 8 a buffer, which takes
+   one level out. On run 013's placement this and the longer trunk steps
+   moved the latest sink from 2.63 to 2.50 ns on the estimate.
+5. Each memory's clock pins are driven from the free-running net in front
    of the clock gate of its capture registers, through a chain of
    ``sg13g2_buf_8`` buffers sized so that the memory is clocked about 0.05
    to 0.15 ns before those registers.
-5. Every clock net with more than 8 loads, or with a register or clock
+6. Every clock net with more than 8 loads, or with a register or clock
    gate more than 300 um from its driver, is split into groups of at most
    8 loads within 300 um. Where the driver is a buffer whose input net has
    room, the buffer is cloned beside each group, so the group keeps its
    depth in the tree. Otherwise each group gets an ``sg13g2_buf_8`` of its
    own.
-6. The tree is balanced from the top down. A branch whose sinks all arrive
+7. The tree is balanced from the top down. A branch whose sinks all arrive
    more than 0.35 ns before the latest sink gets a chain of
    ``sg13g2_buf_4`` in front of its driver, as long as its own latest sink
    stays below the overall latest. Early sinks that share a net with later

@@ -29,6 +29,9 @@ source flow/clock_trunk.tcl
 
 detailed_placement
 
+# Rebuild the deep trees below clock gates
+source flow/clock_gate_trees.tcl
+
 # Hang the memory clock pins ahead of their capture registers
 source flow/memory_clocks.tcl
 
