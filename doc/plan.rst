@@ -366,7 +366,8 @@ The ``clk`` tree is built in these steps, all at the slow corner.
 3. The wire from the south pin to the tree's roots is replaced by a trunk
    of ``sg13g2_buf_16`` buffers. It climbs the west column to the middle of
    the band and then runs east to the roots, with a buffer beside the pin and
-   at most 1,200 um between buffers. The trunk is about 1.8 mm long. Each
+   at most 1,200 um between buffers. The ``clk`` pin is the easternmost
+   of the south pins, so the trunk is about 1.6 mm long. Each
    buffer's own delay outweighs the wire's here: 1,200 um of clock wire adds
    about 0.09 ns, and dropping the third buffer took 0.06 ns off the latest
    sink on run 013's placement.
@@ -386,7 +387,11 @@ The ``clk`` tree is built in these steps, all at the slow corner.
    8 loads within 300 um. Where the driver is a buffer whose input net has
    room, the buffer is cloned beside each group, so the group keeps its
    depth in the tree. Otherwise each group gets an ``sg13g2_buf_8`` of its
-   own.
+   own. A sink more than 150 um from its driver with a memory in between is
+   reached only around that memory, so it is split off as well, but only by
+   cloning, because a buffer level of its own would make it the latest.
+   In run 013 the one register over the clock pin slew limit sat in the
+   channel between two banks, 288 um from its buffer.
 7. The tree is balanced from the top down. A branch whose sinks all arrive
    more than 0.35 ns before the latest sink gets a chain of
    ``sg13g2_buf_4`` in front of its driver, as long as its own latest sink

@@ -4,7 +4,34 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set max_fanout $::env(MPT_CLOCK_MAX_FANOUT)
 set reach [expr {$::env(MPT_CLOCK_REACH) * $dbu}]
+set detour_reach [expr {$::env(MPT_CLOCK_DETOUR_REACH) * $dbu}]
 set split_cell $::env(MPT_CLOCK_SPLIT_BUFFER)
+
+# Collect the memory outlines
+# A clock wire reaches a register in a channel between memories only around
+# them. In run 013 the one register over the clock pin slew limit sat in
+# such a channel 288 um from its buffer, which the plain reach allowed.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc mpt_behind_macro {x0 y0 x1 y1 boxes} {
+  set low_x [expr {min($x0, $x1)}]
+  set high_x [expr {max($x0, $x1)}]
+  set low_y [expr {min($y0, $y1)}]
+  set high_y [expr {max($y0, $y1)}]
+  foreach box $boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$low_x < $box_x1 && $high_x > $box_x0 && $low_y < $box_y1 && $high_y > $box_y0} {
+      return 1
+    }
+  }
+  return 0
+}
 
 proc mpt_pin_point {iterm} {
   set box [$iterm getBBox]
@@ -80,6 +107,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set work {}
   set over_fanout 0
   set over_reach 0
+  set behind_macro 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
       continue
@@ -96,35 +124,45 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     lassign [mpt_pin_point $driver] driver_x driver_y
     set far {}
+    set behind {}
     foreach iterm $loads {
+      if {![mpt_is_sink $iterm]} {
+        continue
+      }
       lassign [mpt_pin_point $iterm] x y
-      if {[mpt_is_sink $iterm] && abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance > $reach} {
         lappend far $iterm
+      } elseif {$distance > $detour_reach && [mpt_behind_macro $driver_x $driver_y $x $y $macro_boxes]} {
+        lappend behind $iterm
       }
     }
     if {[llength $loads] > $max_fanout} {
-      lappend work [list $net $driver [mpt_bisect $loads $max_fanout $reach] 1]
+      lappend work [list $net $driver [mpt_bisect $loads $max_fanout $reach] whole]
       incr over_fanout
     } elseif {[llength $far] > 0} {
-      lappend work [list $net $driver [mpt_bisect $far $max_fanout $reach] 0]
+      lappend work [list $net $driver [mpt_bisect $far $max_fanout $reach] far]
       incr over_reach
+    } elseif {[llength $behind] > 0} {
+      lappend work [list $net $driver [mpt_bisect $behind $max_fanout $reach] behind]
+      incr behind_macro
     }
   }
-  puts "mpt clock split: pass $pass, $over_fanout nets over the fanout limit, $over_reach with sinks out of reach"
+  puts "mpt clock split: pass $pass, $over_fanout nets over the fanout limit, $over_reach with sinks out of reach, $behind_macro with sinks behind a memory"
   if {[llength $work] == 0} {
     break
   }
 
   set own {}
   foreach item $work {
-    lassign $item net driver groups whole
+    lassign $item net driver groups kind
     set driver_inst [$driver getInst]
     set master [$driver_inst getMaster]
     set input [expr {[string match "sg13g2_buf*" [$master getName]] ? [$driver_inst findITerm A] : "NULL"}]
     set parent [expr {$input ne "NULL" ? [$input getNet] : "NULL"}]
 
     # keep on the driver the group nearest to it
-    if {$whole} {
+    if {$kind eq "whole"} {
       lassign [mpt_pin_point $driver] driver_x driver_y
       set nearest 0
       set best 1e18
@@ -144,6 +182,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
     # in the tree. Where that input would break the fanout limit, or is not
     # driven by a buffer, the group gets a buffer of its own instead. A clock
     # gate's output is too weak to drive clones spread over its registers.
+    # Sinks that are only behind a memory are split off by cloning alone,
+    # because a buffer level of their own would make them the latest.
     set clone 0
     if {$parent ne "NULL" && [llength [$parent getBTerms]] == 0 \
         && [llength [mpt_net_loads $parent]] + [llength $groups] <= $max_fanout} {
@@ -168,7 +208,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
           $iterm connect $output
         }
         incr cloned
-      } else {
+      } elseif {$kind ne "behind"} {
         lappend own $group
       }
     }
