@@ -117,9 +117,12 @@ proc mpt_balance {net shift target latest stage_delay max_stages cell} {
     }
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set location [list [expr {$x / [llength $early] / $dbu}] [expr {$y / [llength $early] / $dbu}]]
-    insert_buffer -buffer_cell $cell -load_pins $early -location $location \
-      -buffer_name clk_pad_$mpt_padded_cells -net_name clknet_pad_$mpt_padded_cells
-    set group_net [[ord::get_db_block] findNet clknet_pad_$mpt_padded_cells]
+    # Take the group's net from the new buffer, because insert_buffer
+    # appends a number to the net name that it is given.
+    set group_buffer [insert_buffer -buffer_cell $cell -load_pins $early -location $location \
+      -buffer_name clk_pad_$mpt_padded_cells -net_name clknet_pad_$mpt_padded_cells]
+    set group_net [[[ord::get_db_block] findInst [get_full_name $group_buffer]] findITerm X]
+    set group_net [$group_net getNet]
     incr mpt_padded_cells
     if {$group_stages > 1} {
       mpt_pad_net $group_net [expr {$group_stages - 1}] $cell
