@@ -247,6 +247,17 @@ snapshot no earlier than 8 cycles after the previous one started, so the
 schedule for a mask is fixed and a pair is always issued in the same cycle
 of its snapshot.
 
+A snapshot ends in the cycle in which every bank has either issued all its
+pairs or is served and issues its last one. The test that a bank on its last
+pair is served matters only where a bank is skipped on its last pair while
+every other bank finishes. In every schedule that ``LANE_ENABLE`` accepts,
+that happens to one bank only: bank 5 at L = 6 with five lanes, which is
+skipped in cycle 6 while banks 0 to 4 issue their last pairs, and issues its
+own in cycle 7. Whenever any other bank is skipped on its last pair, some
+bank still holds two or more pairs, so the served test of that bank cannot
+change the cycle in which a snapshot ends. At L = 6 it is needed for bank 5
+alone.
+
 Update timing
 -------------
 

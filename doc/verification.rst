@@ -68,10 +68,55 @@ weight reads                   equal to the committed weights
 registers                      reset values, unlisted bits zero, refusals with ``apb_pslverr``
 bus outputs                    unchanged for 0.5 ns after the inputs change, so driven from registers
 reset                          ``snap_out_tvalid``, ``err_out_valid`` and ``err_in_ready`` low in
-                               ``rst_n``, ``apb_pready`` low in ``presetn``
+                               ``rst_n``, ``apb_pready`` low in ``presetn``, and the first transfers after
+                               each release (see Resets)
+covariance bank ports          never a port A and a port B access of one row in one cycle
 =============================  ===========================================================================
 
 A watchdog stops any run that exceeds its cycle budget.
+
+Bank macro model
+----------------
+
+The covariance banks are simulated with the bench's own model of
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` in ``tb/bank_macro_model.sv``. It runs
+the kit's behavioural core and stops the run with ``BENCH FAIL`` when both
+ports access one row in one cycle. The macro leaves the read data of such a
+cycle undefined, while the kit's core returns the old word, and the
+evaluation fetch discards a read that a write overtook, so the fault shows
+at no port of the block. The model samples both ports on the falling edge
+of the clock, when they already hold what the next rising edge takes.
+
+Sign-off uses this model for the macro wherever the bench runs, because
+``signoff/mpt.toml`` names it for the macro: on the RTL, in the mutant
+check, and on the netlists of the gate-level check, where the six macro
+instances keep their cell name. The gate-level check passed with it on the
+synthesized and final netlists of run 011, which predate the RTL change at
+713a8d4, from all four starts, and the ``macros`` check found its pins equal
+to the LEF and Liberty views. Sign-off does not let the bench bind a checker
+inside the design, so the check lives in the memory model. Each instance of
+the model counts itself, and the bench fails unless exactly six banks use
+it. With the kit's model in its place the bench does not build, because it
+reads that count from the model's package.
+
+``tests/cases/bank_collision.sh`` is the failing case. It copies the RTL,
+holds ``eval_clear`` of bank 3 at 1 in the crossbar, which is the
+``eval_clear[3]`` mutant, builds the bench without assertions so that the
+bank wrapper's own assertion is off, and passes only when the ``eval`` run
+stops at the model's check. It stopped at row 30 of bank 3 at 4,931.808 ns.
+The build takes about 10 minutes.
+
+Pair schedule
+-------------
+
+Before driving the block, every run also steps the pair schedule of the
+design plan (*lammergeier-MPT design plan*, Pair schedule) for L = 6 and 7
+with five lanes up to all of them. It fails if a snapshot at L = 6 does not
+take 6 cycles with six lanes and 8 with five, or if a bank that is skipped
+on its last pair leaves no other bank with two or more pairs, apart from
+bank 5 in cycle 6 of the five-lane schedule at L = 6. This checks the
+plan's schedule and not the scheduler itself, which the bench sees only
+through the covariance that every snapshot leaves.
 
 Running the bench
 =================
@@ -111,10 +156,11 @@ about 1.9 ms and take a few seconds.
      - Snapshot bus, error chain, evaluation time
      - R1, R11
    * - ``resets``
-     - ``rst_n`` alone during a pending live read, a snapshot at edge 3 and a western word at edge 4 after release,
-       refusals before ``READY`` with ``STATUS`` showing nothing busy, an owned burst before ``READY`` that must not
-       count, ``presetn`` alone during a pending read with a ``START`` in the first accepted cycle, and ``rst_n``
-       during a weight commit's copy, after which the bin's weights read as cleared.
+     - ``rst_n`` alone in traffic during a pending live read, with the first transfers after its release on
+       ``snap_in``, ``err_in`` and APB (see Resets), refusals before ``READY`` with ``STATUS`` showing nothing
+       busy, and an owned burst before ``READY`` that must not count. Then ``presetn`` alone in traffic during a
+       pending read, with the first transfers after its release on the same three ports, and ``rst_n`` during a
+       weight commit's copy, after which the bin's weights read as cleared.
      - Resets, first accepted cycle, refused before ``READY``
      - R5, R6, S1
    * - ``lanes``
@@ -169,6 +215,35 @@ exactly, and ``arith`` uses it to check that the snapshots sent during a
 ``BIN_SELECT`` write were taken with a single switch from the old value to
 the new one.
 
+Resets
+------
+
+The ``resets`` run resets each domain alone while snapshots, western
+words and APB accesses are under way, and then makes a transfer on every
+port that can take one in the first cycle that the interface specification
+(*lammergeier-MPT interface*, First accepted cycle) allows. Edge 1 is the
+first rising edge at which the reset pin is sampled high. ``rst_n`` is
+released 1 ns after a ``clk`` rising edge and between two ``pclk`` rising
+edges. ``presetn`` is released at a ``pclk`` falling edge while ``clk`` is
+high.
+
+===========  ===========  ===============================================  ==========================================================
+reset        port         transfer                                         outcome the run requires
+===========  ===========  ===============================================  ==========================================================
+``rst_n``    ``snap_in``  snapshots at ``clk`` edges 1, 2 and 3            only the one of edge 3 leaves, at edge 5
+``rst_n``    ``err_in``   a word offered through the release               ``err_in_ready`` low at edges 1 to 3, word taken at edge 4
+``rst_n``    APB          ``CTRL`` write, access phase at ``pclk`` edge 1  refused with ``apb_pslverr``, nothing changed
+``rst_n``    APB          ``CTRL`` read, access phase at ``pclk`` edge 4   accepted, reads 0
+``presetn``  APB          ``START``, access phase at ``pclk`` edge 3       accepted, ``EVAL_BUSY`` set, one evaluation
+``presetn``  ``snap_in``  owned snapshot at the first ``clk`` edge         repeated 2 cycles later and taken into its bin
+``presetn``  ``err_in``   western word at the first ``clk`` edge           taken at that edge and delivered in order
+===========  ===========  ===============================================  ==========================================================
+
+Before ``presetn`` is released, owned snapshots and western words are held
+back until the snapshot buffer and the error chain are empty, so that the
+snapshot and the word of the first ``clk`` cycle must be taken at once.
+The run fails on the first transfer that misses its cycle or its outcome.
+
 Unsaturated errors
 ------------------
 
@@ -201,29 +276,25 @@ Mutants
 =======
 
 ``make mutants`` draws 30 mutants over all modules and 20 in control logic
-and runs all eight runs on each. In the last draw, 28 of the 30 and all 20
-were caught, against bars of 26 and 14. Two survive, and no printed event of
-any run moves by even one cycle under either of them.
+and runs all eight runs on each. In its draw on this version of the bench
+and the RTL, 29 of the 30 and all 20 were caught, against bars of 26 and 14
+(96.7% and 100%). The
+``eval_clear[3]`` mutant of the crossbar, which lets an evaluation read of
+bank 3 be granted in the cycle that port B writes the same row, is caught
+by the bank macro model in the ``resets`` run (row 0 of bank 3 at
+8,502.858 ns). One mutant survives:
 
-- ``u_update.u_crossbar.eval_clear[3]`` stuck at 1 lets an evaluation read
-  of bank 3 be granted in the cycle that port B writes the same row. The
-  kit's memory model returns the old word for such a read, and the fetch
-  buffer discards a read that a write of its entry overtook, so no run
-  shows it.
-- ``served[4]`` stuck at 1 in the scheduler's ``emptied`` logic was run
-  under every five-lane mask with full-rate traffic, bursts, captures and
-  evaluations, and changed nothing that the ports show. It could only
-  matter if ``finishing`` rose early, which needs bank 4 on its last pair,
-  unserved, while every other bank is empty. The schedule depends only on
-  the lane mask, because each snapshot starts from index 0 and
-  ``LANE_ENABLE`` cannot change while the scheduler is busy. Stepping one
-  snapshot through every mask of four to six lanes at L = 6 and four to
-  seven at L = 7 showed ``finishing`` unchanged in every cycle, so no test
-  at the ports can catch this mutant.
-- A test that catches ``eval_clear[3]`` would have to see a read's turn
-  move by a cycle, and the specification gives no exact APB latency. The
-  bank wrapper's same-row assertion catches it, but the mutants check runs
-  without assertions.
+- ``served[4]`` stuck at 1 in the scheduler's ``emptied`` logic. The design
+  plan (*lammergeier-MPT design plan*, Pair schedule) shows that a bank's
+  served test can change the cycle in which a snapshot ends only for bank 5
+  at L = 6 with five lanes, because every other bank that is skipped on its
+  last pair leaves a bank with two or more pairs. The schedule depends only
+  on the lane mask, since each snapshot starts from index 0 and
+  ``LANE_ENABLE`` cannot change while the scheduler is busy. So no test at
+  the ports can catch this mutant, and it stays listed. The bench's
+  schedule self-check (see Pair schedule above) fails if the plan's
+  schedule no longer has this property. It does not watch the RTL
+  scheduler, because sign-off keeps the bench out of the design.
 
 Scan shift simulation
 =====================
@@ -291,10 +362,11 @@ What is not tested
 - Seven lanes, since the bench does not override the lane count.
 - The exact cycle at which an error word or a capture finishes. Only the
   evaluation time bound is checked.
-- A port A read of the row that port B writes in the same cycle. With the
-  kit's memory model such a read returns the old word, which the fetch
-  buffer discards, so no port shows it. It is left to the assertion in the
-  bank wrapper.
+- The scheduler's end test itself, which the bench sees only through the
+  covariance of every snapshot. Its last-pair rule is checked on the plan's
+  schedule only.
+- An APB access whose access phase falls at ``pclk`` edge 2 or 3 after
+  ``rst_n``, where the bridge may or may not yet see the core up.
 - Scan capture and ``test_mode`` in the bench, which holds them low. Shift
   alone is simulated on the netlist, as described above.
 - The clearing of the weight staging rows after ``rst_n``, because a commit

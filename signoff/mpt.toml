@@ -20,8 +20,11 @@ name = "shift"
 sdc = ["constraints/mpt_shift.sdc"]
 
 # Memories
+# The covariance banks simulate the kit's core behind a model that stops the
+# run on a same-row access of ports A and B, which the macro leaves undefined.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "tb/bank_macro_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -96,6 +96,7 @@ module mpt_tb;
   longint apb_release = NEVER;
   bit     checking = 1'b0;
   longint watchdog_cycles = 30000;
+  realtime last_clk_rise = 0.0;
 
   // Configuration as the bench knows it
   bit     tb_enable = 1'b0;
@@ -187,9 +188,14 @@ module mpt_tb;
   // APB
   longint apb_start = 0;
   longint apb_end = 0;
+  longint apb_access_edge = 0;
   int     apb_accesses = 0;
   logic [31:0] live_data = '0;
   bit     apb_aborted = 1'b0;
+
+  // First transfers after a reset
+  longint core_release_pclk = NEVER;
+  longint probe_cycle = NEVER;
 
   // Stop the run
   function automatic void fail(input string reason);
@@ -416,6 +422,7 @@ module mpt_tb;
   always @(posedge clk) begin
     longint edge_index;
     cycle++;
+    last_clk_rise = $realtime;
     edge_index = cycle - core_release + 1;
 
     if (checking) begin
@@ -441,6 +448,14 @@ module mpt_tb;
         end
         expect_release_word = 1'b0;
         $display("[%0d] err_in word accepted at edge 4 after rst_n", cycle);
+      end
+
+      // take the probe word in the first cycle after presetn
+      if (cycle == probe_cycle) begin
+        if (err_in_ready !== 1'b1 || err_in_valid !== 1'b1) begin
+          fail("err_in word not accepted in the first clk cycle after presetn");
+        end
+        $display("[%0d] err_in word accepted in the first clk cycle after presetn", cycle);
       end
 
       // compare the repeated snapshot
@@ -498,14 +513,15 @@ module mpt_tb;
   // Clock-domain drivers, changed at the falling edge
   // ------------------------------------------------------------------
 
-  // Drive one snapshot for the next rising edge
+  // Drive one snapshot for the next rising edge. The first one repeated
+  // after rst_n is the one sampled at edge 3.
   task automatic send_snapshot(input logic [6:0] user, input snapshot_t data, input bit model);
     longint sample;
     sample = cycle + 1;
     snap_in_tvalid = 1'b1;
     snap_in_tdata = data;
     snap_in_tuser = user;
-    if (rst_n === 1'b1) begin
+    if (rst_n === 1'b1 && sample >= core_release + 2) begin
       expect_data.push_back(data);
       expect_user.push_back(user);
       expect_cycle.push_back(sample);
@@ -555,17 +571,13 @@ module mpt_tb;
   endfunction
 
   always @(negedge clk) begin
-    bit direct_allowed;
-    bit traffic_allowed;
     snap_in_tvalid = 1'b0;
-    direct_allowed = (rst_n === 1'b1) && (cycle + 1 >= core_release + 2);
-    traffic_allowed = (rst_n === 1'b0) || direct_allowed;
 
-    // send direct snapshots first
-    if (direct_allowed && direct_data.size() > 0) begin
+    // send direct snapshots first, from edge 1 after rst_n
+    if (rst_n === 1'b1 && direct_data.size() > 0) begin
       send_snapshot(direct_user.pop_front(), direct_data.pop_front(), direct_model.pop_front());
     end
-    else if (traffic_allowed && traffic_on) begin
+    else if (traffic_on) begin
       if (traffic_count == 0 && !owned_hold && owned_bins.size() > 0 && owned_budget != 0) begin
         int bin;
         snapshot_t data;
@@ -636,22 +648,29 @@ module mpt_tb;
   // APB controller
   // ------------------------------------------------------------------
 
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit error);
-    int waits;
-
-    // setup phase
-    @(negedge pclk);
+  // Drive the setup phase for the next pclk edge
+  task automatic apb_setup(input bit write, input logic [11:0] address, input logic [31:0] data);
     apb_start = cycle;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
+  endtask
 
-    // access phase
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error);
+    @(negedge pclk);
+    apb_setup(write, address, data);
+    apb_complete(address, read_data, error);
+  endtask
+
+  // Access phase from the next falling edge, and the return to idle
+  task automatic apb_complete(input logic [11:0] address, output logic [31:0] read_data, output bit error);
+    int waits;
     @(negedge pclk);
     apb_penable = 1'b1;
+    apb_access_edge = pcycle + 1;
     waits = 0;
     apb_aborted = 1'b0;
     do begin
@@ -673,6 +692,19 @@ module mpt_tb;
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+  endtask
+
+  // Access whose access phase is sampled at a given pclk edge
+  task automatic apb_access_at(input longint access_edge, input bit write, input logic [11:0] address,
+                               input logic [31:0] data, output logic [31:0] read_data, output bit error);
+    while (pcycle + 2 < access_edge) begin
+      @(negedge pclk);
+    end
+    if (pcycle + 2 != access_edge) begin
+      fail($sformatf("APB access for pclk edge %0d started too late", access_edge));
+    end
+    apb_setup(write, address, data);
+    apb_complete(address, read_data, error);
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
@@ -914,10 +946,71 @@ module mpt_tb;
     eval_next_bin = 0;
   endtask
 
+  // Release rst_n 1 ns after a rising edge, so that the drivers at the next
+  // falling edge already see it and can drive edge 1
   task automatic release_core_reset();
-    @(negedge clk);
+    @(posedge clk);
+    #1.0;
     rst_n = 1'b1;
     core_release = cycle + 1;
+  endtask
+
+  // Release rst_n between pclk edges 0 and 1 with a CTRL write in its access
+  // phase at edge 1, which the bridge must refuse, and read CTRL in an access
+  // phase at edge 4, which it must accept
+  task automatic release_core_during_access();
+    logic [31:0] data;
+    bit error;
+
+    // setup phase at edge 0, still in rst_n
+    @(negedge pclk);
+    apb_setup(1'b1, ADDR_CTRL, 32'h1);
+    @(posedge pclk);
+    release_core_reset();
+    core_release_pclk = pcycle + 1;
+    if (pclk !== 1'b1) begin
+      fail("rst_n released after the pclk falling edge");
+    end
+
+    // access phase at edge 1
+    apb_complete(ADDR_CTRL, data, error);
+    if (apb_access_edge != core_release_pclk) begin
+      fail($sformatf("CTRL write sampled at pclk edge %0d after rst_n", apb_access_edge - core_release_pclk + 1));
+    end
+    if (!error || data != 0) begin
+      fail("CTRL write at pclk edge 1 after rst_n was not refused");
+    end
+    $display("[%0d] CTRL write at pclk edge 1 after rst_n refused", cycle);
+
+    // access phase at edge 4
+    apb_access_at(core_release_pclk + 3, 1'b0, ADDR_CTRL, 32'h0, data, error);
+    if (error) begin
+      fail("CTRL read at pclk edge 4 after rst_n refused");
+    end
+    if (data != 0) begin
+      fail($sformatf("CTRL reads %08h at pclk edge 4 after rst_n", data));
+    end
+    $display("[%0d] CTRL read at pclk edge 4 after rst_n accepted", cycle);
+  endtask
+
+  // Release presetn at a pclk falling edge while clk is high, and send an
+  // owned snapshot and a western word for the next clk rising edge, the
+  // first after the release
+  task automatic release_apb_with_transfers(input int bin);
+    int tries;
+    tries = 0;
+    do begin
+      @(negedge pclk);
+      tries++;
+      if (tries > 20) begin
+        fail("no pclk falling edge in the high phase of clk");
+      end
+    end while (!(clk === 1'b1 && $realtime - last_clk_rise > 0.5 && $realtime - last_clk_rise < period_ns / 2.0 - 0.5));
+    presetn = 1'b1;
+    apb_release = pcycle + 1;
+    queue_snapshot(bin, random_snapshot(), 1'b1);
+    send_words.push_back(foreign_word());
+    probe_cycle = cycle + 1;
   endtask
 
   // Poll BRIDGE_STATUS until the bridge sees the core out of reset
@@ -975,6 +1068,16 @@ module mpt_tb;
     $display("[%0d] READY, %0d memory reads refused before it", cycle, refusals);
   endtask
 
+  // Fail unless every covariance bank runs the model with the same-row
+  // check. Without that model the package is missing and the bench does not
+  // build.
+  task automatic check_bank_models();
+    if (mpt_bank_check_pkg::checked_banks != LANES) begin
+      fail($sformatf("%0d of %0d covariance banks use the model with the same-row check",
+                     mpt_bank_check_pkg::checked_banks, LANES));
+    end
+  endtask
+
   // Reset both domains and wait for READY
   task automatic bring_up();
     reset_model();
@@ -982,6 +1085,7 @@ module mpt_tb;
     presetn = 1'b0;
     repeat (12) @(negedge clk);
     checking = 1'b1;
+    check_bank_models();
     repeat (4) @(negedge clk);
     fork
       release_core_reset();
@@ -1132,6 +1236,72 @@ module mpt_tb;
                  {7'd29, 1'b0, 1'b0, 12'hFFE, 12'h000, 5'd20, 10'd0});
 
     $display("model self-check passed");
+  endtask
+
+  // Step the plan's pair schedule for every lane count and every mask that
+  // LANE_ENABLE accepts. A bank skipped while it holds its last pair must
+  // leave another bank with two or more, except bank 5 of six in cycle 6 of
+  // the five-lane schedule, so only that bank's served term in the end test
+  // can change when a snapshot ends.
+  task automatic check_schedule();
+    for (int banks = 6; banks <= 7; banks++) begin
+      for (int lanes = 5; lanes <= banks; lanes++) begin
+        int issued [7];
+        int total;
+        int cycles;
+        int exceptions;
+        total = 0;
+        cycles = 0;
+        exceptions = 0;
+        for (int bank = 0; bank < banks; bank++) begin
+          issued[bank] = 0;
+        end
+
+        // one cycle of the rotation
+        while (total < PAIRS) begin
+          int left [7];
+          bit served [7];
+          for (int bank = 0; bank < banks; bank++) begin
+            left[bank] = (PAIRS - bank + banks - 1) / banks - issued[bank];
+            served[bank] = ((bank - cycles % banks + banks) % banks) < lanes;
+          end
+          for (int bank = 0; bank < banks; bank++) begin
+            if (left[bank] == 1 && !served[bank]) begin
+              bit others_busy;
+              others_busy = 1'b0;
+              for (int other = 0; other < banks; other++) begin
+                if (other != bank && left[other] >= 2) begin
+                  others_busy = 1'b1;
+                end
+              end
+              if (!others_busy && banks == 6 && lanes == 5 && bank == 5 && cycles == 6) begin
+                exceptions++;
+              end
+              else if (!others_busy) begin
+                fail($sformatf("schedule self-check: L = %0d with %0d lanes skips bank %0d on its last pair in cycle %0d",
+                               banks, lanes, bank, cycles));
+              end
+            end
+          end
+          for (int bank = 0; bank < banks; bank++) begin
+            if (served[bank] && left[bank] > 0) begin
+              issued[bank]++;
+              total++;
+            end
+          end
+          cycles++;
+        end
+
+        // length and the one exception
+        if (banks == 6 && cycles != (lanes == 6 ? 6 : 8)) begin
+          fail($sformatf("schedule self-check: L = 6 with %0d lanes takes %0d cycles", lanes, cycles));
+        end
+        if (exceptions != ((banks == 6 && lanes == 5) ? 1 : 0)) begin
+          fail($sformatf("schedule self-check: L = %0d with %0d lanes skips bank 5 last %0d times", banks, lanes, exceptions));
+        end
+      end
+    end
+    $display("pair schedule self-check passed");
   endtask
 
   // ------------------------------------------------------------------
@@ -1409,6 +1579,7 @@ module mpt_tb;
     logic [31:0] data;
     logic [31:0] status;
     bit error;
+    longint repeated_before;
 
     watchdog_cycles = 16000;
     bring_up();
@@ -1445,20 +1616,24 @@ module mpt_tb;
     expect_register(ADDR_BRIDGE_STATUS, 32'h1, "BRIDGE_STATUS in rst_n");
     wait_cycles(20);
 
-    // release with a snapshot at edge 3 and a western word waiting
+    // Release with snapshots at edges 1, 2 and 3, a western word waiting and
+    // APB accesses at pclk edges 1 and 4. Only the snapshot of edge 3 may
+    // leave on snap_out.
     traffic_on = 1'b0;
     foreign_every = 0;
     send_words.push_back(foreign_word());
     expect_release_word = 1'b1;
-    queue_snapshot(9, random_snapshot(), 1'b0);
+    for (int step = 0; step < 3; step++) begin
+      queue_snapshot(9 + step, random_snapshot(), 1'b0);
+    end
     wait_cycles(2);
-    release_core_reset();
+    repeated_before = passthrough_count;
+    release_core_during_access();
     traffic_on = 1'b1;
-    wait_cycles(6);
-    if (expect_release_word || direct_data.size() != 0) begin
+    if (expect_release_word || direct_data.size() != 0 || passthrough_count != repeated_before + 1) begin
       fail("first transfers after rst_n not made");
     end
-    $display("[%0d] snapshot at edge 3 and western word at edge 4 after rst_n taken", cycle);
+    $display("[%0d] snapshots at edges 1 and 2 after rst_n dropped, at edge 3 taken, western word at edge 4 taken", cycle);
 
     // enable before READY, so owned snapshots pass uncounted
     wait_core_up();
@@ -1519,11 +1694,28 @@ module mpt_tb;
     end
     wait_pclk(3);
 
+    // Hold owned snapshots and western words back until the buffer and the
+    // chain are empty, so that the transfers after the release must be taken
+    owned_hold = 1'b1;
+    foreign_every = 0;
+    wait_chain_empty(500);
+    wait_cycles(24);
+
+    // send a snapshot and a western word in the first clk cycle after the release
+    release_apb_with_transfers(11);
+
     // write in the first accepted pclk cycle, then read STATUS
-    presetn = 1'b1;
-    apb_release = pcycle + 1;
     apb_write(ADDR_EVAL_CTRL, 32'h1);
     register_start(apb_start);
+    if (apb_access_edge != apb_release + 2) begin
+      fail($sformatf("START sampled at pclk edge %0d after presetn", apb_access_edge - apb_release + 1));
+    end
+    if (last_owned_sample != probe_cycle) begin
+      fail("owned snapshot not sent in the first clk cycle after presetn");
+    end
+    owned_hold = 1'b0;
+    foreign_every = 30;
+    $display("[%0d] START at pclk edge 3 after presetn accepted", cycle);
     read_status(status);
     if (!status[STATUS_READY] || !status[STATUS_EVAL_BUSY] || status[STATUS_EVAL_PENDING]) begin
       fail($sformatf("STATUS reads %08h after the START that followed presetn", status));
@@ -2692,6 +2884,7 @@ module mpt_tb;
     end
     reset_model();
     check_model();
+    check_schedule();
     $display("run %s, clk period %0.3f ns", test_name, period_ns);
     case (test_name)
       "workload": run_workload();
