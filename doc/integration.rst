@@ -73,8 +73,10 @@ Note the following when you time the chip with the models:
   can't derate inside a check arc. Do not add derates to them. The check
   values are measured on the routed block and replace the ones that
   ``write_timing_model`` writes, which leave the derates out.
-* Check arcs are scalar and start at the first pin behind each input. Your
-  driver and its load on the pin are timed by your own tool.
+* Setup and hold values are tables of the slew at the pin, at the kit's
+  seven slew points from 18.6 ps to 2.507 ns. They count from the pin, so
+  they include the block's wire to its first cell. Your driver and its load
+  on the pin are timed by your own tool.
 * Each output pin's capacitance is the block's own wire on it, and its delay
   tables are indexed by the total load.
 * The clock pins carry the spread of register insertion delay as
@@ -84,40 +86,59 @@ Note the following when you time the chip with the models:
   and ``mpt_shift.sdc`` keep ``sg13g2_buf_4`` on every input, as sign-off
   uses it.
 * ``VDD`` and ``VSS`` are pg_pin groups, and the area is the outline.
-* The models have no pin slew or capacitance limits and no power.
+* Every pin has its capacitance and a limit (see Pin limits below), and
+  the cell has its leakage at the corner as ``cell_leakage_power``. The
+  models have no internal or switching power (see Power).
+
+Pin limits
+----------
+
+The limits are the port conditions of the block's sign-off limits. These
+drive every input, clocks included, with ``sg13g2_buf_4``, and load every
+port with 10 fF on the west and east buses and 20 fF on all other ports.
+The load stands for the channel and the pin at its far end.
+
+===================  ====================  ================================================
+attribute            pins                  value
+===================  ====================  ================================================
+``max_transition``   every input           slew of ``sg13g2_buf_4`` into the pin's own
+                                           capacitance plus the port's load
+``max_capacitance``  every output          the port's load plus the pin's own capacitance,
+                                           because a timer counts that in the load
+===================  ====================  ================================================
+
+The slews are measured in OpenSTA on a netlist of bare ports, where the load
+is lumped as your timer sees it. The models of run 013 have these ranges:
+
+======  =========================  ==================  ==================  ==========================
+corner  ``max_transition`` (ns)    ``clk`` (ns)        ``pclk`` (ns)       ``max_capacitance`` (pF)
+======  =========================  ==================  ==================  ==========================
+slow    0.0466 to 0.2058           0.0845              0.0963              0.0109 to 0.1083
+typ     0.0293 to 0.1218           0.0549              0.0618              0.0108 to 0.0978
+fast    0.0196 to 0.0719           0.0368              0.0407              0.0107 to 0.0872
+======  =========================  ==================  ==================  ==========================
+
+A chip that keeps to the limits keeps every port within the conditions the
+block is signed off under. The timing tables reach further (slews to
+2.507 ns, loads to 0.3 pF), so a port beyond its limit is still timed from
+the model.
+
+Note that every ``err_in_data`` pin carries 25 to 98 fF of the block's
+own wire (typical corner, run 013), and ``err_out_ready`` 36 fF, well above
+the 10 fF that the facing instance's outputs are signed off to drive.
+Between two instances each of these nets therefore exceeds the
+``max_capacitance`` of the output that drives it. The chain can still be
+timed from the models, but it lies outside the block's signed-off port
+conditions.
 
 Model comparison
 ----------------
 
-``make model-compare`` times ``mpt.v`` in OpenSTA with the corner's SPEF and
-the functional constraints, and then a wrapper that holds only the corner's
-model under the same constraints. Both sides give each figure in ns from the
-clock edge at the clock port.
-
-========  ==============================================================
-figure    definition
-========  ==============================================================
-setup     data delay less capture clock delay plus the check, for each
-          input, clock and data edge
-hold      capture clock delay less data delay plus the check
-max, min  latest and earliest output arrival after each launching clock
-path      delay of a port-to-port path (there is none)
-========  ==============================================================
-
-A figure agrees when the model and the flat netlist differ by at most 3% of
-the flat figure or 50 ps, whichever is larger. A figure on one side only, a
-missing file or a line that can't be read fails the comparison.
-``make model-compare-fails`` makes one clock-to-output arc 200 ps late in a
-copy of the typical model, and the comparison must fail on it.
-
-On run 010 after its ECO, all 2,102 figures of each corner agreed, the
-worst by 14 ps (setup of ``err_in_data[3]`` at the slow corner), and the
-planted 200 ps error was found.
-
-The setup and hold values in the models are measured on the same netlist
-and SPEF that the flat side times, so for inputs the comparison confirms
-the rework of the model rather than an independent characterization. The
-clock-to-output arcs are ``write_timing_model``'s own.
+``make model-compare`` compares each model with the routed netlist at its
+corner under three conditions at the ports, and ``make model-compare-fails``
+shows that planted faults are found. What is compared, what is not, and the
+results are given in the verification notes (*lammergeier-MPT
+verification*, Model comparison).
 
 Clocks and resets
 =================
@@ -318,6 +339,25 @@ the TopMetal1 straps, including the TopMetal1 between your vias. The
 block's own sign-off holds it to the whole 3%, so budget with the measured
 figures and not with that limit. They will be renewed from the release
 build.
+
+On the bench's sustained workload the block draws 130.2 mW at the typical
+corner (sign-off of run 011): 98.3 mW internal, 31.9 mW switching and
+0.02 mW leakage, with 41.1 mW in the clock network and 35.9 mW in the
+memories. Sign-off computes power at the typical corner only, from a
+simulation without cell delays, so glitch power is not included.
+
+Leakage at each corner was computed with OpenSTA's ``report_power`` on the
+layout of run 013 after the ECO, in the session that writes that corner's
+model, with its libraries and the default signal probability of 0.5, so
+state-dependent leakage is averaged. The models carry these figures.
+
+======  =============  ==============================================
+corner  leakage (uW)   note
+======  =============  ==============================================
+slow    99.0           1.08 V, 125 C
+typ     21.7           sign-off of run 011 gave 22.1 with the workload
+fast    48.3           cells at -40 C, memories at -55 C
+======  =============  ==============================================
 
 Placement and chip-level work
 =============================

@@ -351,6 +351,125 @@ exercised. It generates no test patterns and measures no fault coverage.
 Shift timing is left to sign-off in mode ``shift``, and the memories, which
 are in no chain, are not tested.
 
+Model comparison
+================
+
+The Liberty models of the three corners are compared with the routed
+netlist that they stand for. You run the comparison, after the views, with::
+
+    make model-compare
+
+For each corner, OpenSTA times ``mpt.v`` with that corner's SPEF and the
+functional constraints, and then a wrapper that holds only the corner's
+model under the same constraints. Both sides report each figure in ns from
+the clock edge at the clock port.
+
+========  ==============================================================
+figure    definition
+========  ==============================================================
+setup     data delay less capture clock delay plus the check, for each
+          input, clock and data edge
+hold      capture clock delay less data delay plus the check
+max, min  latest and earliest output arrival after each launching clock
+path      delay of a port-to-port path
+========  ==============================================================
+
+Every figure is taken under three conditions at the ports. The slews and
+loads of the two outer conditions lie between the index points of the
+model's tables, which are the kit's own slew points (18.6, 96.6, 174, 329,
+641, 1,263 and 2,507 ps) and load points (1, 23.4, 39, 64.8, 108, 180 and
+300 fF). The clock pins are ideal under every condition, as they were when
+the models were written.
+
+===============  ======================================  =========================================
+condition        data inputs                             outputs
+===============  ======================================  =========================================
+``expected``     ``sg13g2_buf_4``, as in the             10 fF on the west and east buses, 20 fF
+                 constraints                             on APB and scan, as in the constraints
+``sharp_light``  50 ps slew                              5 fF
+``slow_heavy``   1.8 ns slew                             250 fF
+===============  ======================================  =========================================
+
+A figure agrees when the model and the flat netlist differ by at most 3% of
+the flat figure or 50 ps, whichever is larger. The comparison also fails
+when any of these is found:
+
+- A figure on one side only. A port-to-port path of the netlist that the
+  model lacks is reported as unmodelled. There are no port-to-port paths on
+  either side, and each corner's table gives their count.
+- A pin of the model without its capacitance or its limit, or a model
+  without its leakage.
+- A pin beyond its limit under the expected condition, with the clock pins
+  driven by ``sg13g2_buf_4`` as well.
+- A missing file or a line that can't be read.
+
+``make model-compare-fails`` plants five faults in copies of the typical
+model and its flat figures, and passes only when each of them is reported:
+
+- Clock-to-output of ``snap_out_tdata[5]`` 200 ps late.
+- Setup of ``snap_in_tdata[7]`` 200 ps high at the two slowest points of
+  its table only, which must fail under ``slow_heavy`` and nowhere else.
+- No ``max_transition`` on ``apb_psel``.
+- A ``max_capacitance`` of 1 fF on ``apb_pready``, below its 20 fF load.
+- A path from ``snap_in_tvalid`` to ``snap_out_tvalid`` in the flat figures.
+
+Results
+-------
+
+On the layout of run 013 after the ECO, all 6,306 figures of each corner
+agreed (2,102 under each condition), no port-to-port path was found on
+either side, every pin met its limit, and all five planted faults were
+reported. The views and the comparison took 37 minutes with 4 threads.
+The worst figure of each arc class:
+
+======  ==============================  =========================  ============  =========  ==========
+corner  arc class                       figure                     condition     diff (ps)  allow (ps)
+======  ==============================  =========================  ============  =========  ==========
+slow    setup                           ``err_in_data[3]`` rise    expected      +14        50
+slow    hold                            ``err_in_data[3]`` rise    expected      -13        51
+slow    clock to output, latest         ``err_out_data[13]`` rise  slow_heavy    -33        128
+slow    clock to output, earliest       ``err_out_data[13]`` rise  slow_heavy    -30        115
+typ     setup                           ``err_in_data[3]`` fall    expected      +13        50
+typ     hold                            ``err_in_data[3]`` fall    expected      -11        50
+typ     clock to output, latest         ``err_out_data[13]`` rise  slow_heavy    -33        82
+typ     clock to output, earliest       ``err_out_data[13]`` rise  slow_heavy    -29        74
+fast    setup                           ``err_in_data[3]`` rise    expected      +10        50
+fast    hold                            ``err_in_data[3]`` rise    expected      -9         50
+fast    clock to output, latest         ``err_out_data[13]`` rise  slow_heavy    -25        55
+fast    clock to output, earliest       ``err_out_data[13]`` rise  slow_heavy    -23        50
+======  ==============================  =========================  ============  =========  ==========
+
+Both worst pins have long wires inside the block (98 and 85 fF at the
+typical corner), which the model lumps into the pin's capacitance.
+
+The models of the previous scheme had one scalar value per check arc. Run
+against the same flat figures, they agreed under ``expected`` and
+``sharp_light``, but every one of the 1,062 check figures under
+``slow_heavy`` missed its allowance at every corner, the worst by 593 ps
+(setup of ``snap_in_tdata[16]`` at the slow corner), because the cells
+behind the inputs slow down with a slow input edge. Each check arc is now
+a table of the slew at the pin.
+
+What the comparison does not cover
+----------------------------------
+
+- The check tables are measured on the same netlist and SPEF that the flat
+  side times, so at an index slew the two sides agree by construction. The
+  slews of ``sharp_light`` and ``slow_heavy`` lie between index points and
+  test the tables' interpolation, and ``expected`` tests the slew that the
+  model gives for a real driver. The clock-to-output tables are
+  ``write_timing_model``'s own.
+- The slew at the clock pins. Both sides use ideal clock edges, and the
+  models' clock-to-output and clock tree arcs do not depend on it.
+- The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs.
+- The channel on the input side. OpenSTA leaves a port's ``set_load`` out
+  of its driving cell's load, so under ``expected`` the ``sg13g2_buf_4``
+  drives the pin alone. The input limits do include the channel.
+- The values of the limits and the leakage, which are only checked to be
+  present.
+- Mode ``shift``, which has no model.
+- Sign-off's own extraction. Both sides use the views' SPEF.
+
 What is not tested
 ==================
 

@@ -13,7 +13,7 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mpt_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mpt_$(corner).spef)
 VIEW_FLAT = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/compare/flat_$(corner).txt)
 VIEW_INPUTS = scripts/views_constraints.tcl scripts/views_figures.tcl \
-  constraints/mpt_func.sdc constraints/mpt_common.tcl
+  constraints/mpt_func.sdc constraints/mpt_common.tcl signoff/mpt.limits.toml
 VIEW_SESSION = MPT_VIEW_DB=$(MPT_VIEW_DB) MPT_VIEW_DIR=$(VIEWS) \
   MPT_VIEW_PARASITICS=$(MPT_VIEW_PARASITICS) openroad -threads 4 -exit -no_splash -no_init
 COMPARE_SESSION = MPT_VIEW_DIR=$(VIEWS) sta -threads 4 -no_splash -exit scripts/model_compare.tcl
@@ -67,20 +67,27 @@ model-compare: $(VIEW_FLAT) $(VIEW_LIBS)
 	done; \
 	exit $$status
 
-# A clock-to-output arc 200 ps late in a copy of the typical model
+# Planted faults in copies of the typical model and its flat figures: a late
+# clock-to-output arc, a setup table wrong only at slow slews, a missing slew
+# limit, a load limit below the load and an unmodelled port-to-port path
 model-compare-fails: $(VIEWS)/compare/flat_typ.txt $(VIEWS)/mpt_typ.lib
 	@mkdir -p $(VIEWS)/fault
-	@cp $(VIEWS)/compare/flat_typ.txt $(VIEWS)/fault/flat_typ.txt
-	@tclsh tests/cases/model_fault.tcl $(VIEWS)/mpt_typ.lib $(VIEWS)/fault/mpt_typ.lib "snap_out_tdata[5]" 0.200
+	@tclsh tests/cases/model_fault.tcl $(VIEWS)/mpt_typ.lib $(VIEWS)/fault/mpt_typ.lib \
+	  $(VIEWS)/compare/flat_typ.txt $(VIEWS)/fault/flat_typ.txt
 	@MPT_COMPARE_SIDE=model MPT_COMPARE_CORNER=typ MPT_COMPARE_LIB=$(VIEWS)/fault/mpt_typ.lib \
 	  MPT_COMPARE_DIR=$(VIEWS)/fault $(COMPARE_SESSION) > $(VIEWS)/fault/model_typ.log 2>&1; \
 	status=$$?; \
-	sed -n '/^Model /,$$p' $(VIEWS)/fault/model_typ.log; \
-	grep "^FAIL .* snap_out_tdata\[5\] " $(VIEWS)/fault/model_typ.log; \
-	if [ $$status -ne 0 ] \
-	    && grep -q "^FAIL max snap_out_tdata\[5\] clk rise" $(VIEWS)/fault/model_typ.log \
-	    && grep -q "^FAIL max snap_out_tdata\[5\] clk fall" $(VIEWS)/fault/model_typ.log; then \
-	  echo "model-compare-fails: the late clock-to-output arc was detected"; \
+	log=$(VIEWS)/fault/model_typ.log; \
+	grep "^FAIL\|^model-compare" $$log; \
+	found=0; \
+	grep -q "^FAIL expected max snap_out_tdata\[5\] clk rise" $$log && found=$$((found + 1)); \
+	grep -q "^FAIL slow_heavy setup snap_in_tdata\[7\] clk rise" $$log \
+	  && ! grep -q "^FAIL \(expected\|sharp_light\) setup snap_in_tdata\[7\]" $$log && found=$$((found + 1)); \
+	grep -q "^FAIL limit apb_psel: no max_transition" $$log && found=$$((found + 1)); \
+	grep -q "^FAIL limit at the expected condition: .*apb_pready.*VIOLATED" $$log && found=$$((found + 1)); \
+	grep -q "^FAIL expected path_max snap_in_tvalid snap_out_tvalid .*unmodelled" $$log && found=$$((found + 1)); \
+	if [ $$status -ne 0 ] && [ $$found -eq 5 ]; then \
+	  echo "model-compare-fails: all 5 planted faults were detected"; \
 	else \
-	  echo "model-compare-fails: the late clock-to-output arc went undetected"; exit 1; \
+	  echo "model-compare-fails: $$found of 5 planted faults were detected"; exit 1; \
 	fi

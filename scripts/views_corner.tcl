@@ -65,7 +65,8 @@ read_spef $spef
 # clk and pclk are asynchronous and every crossing between them is bounded by
 # set_max_delay, so the common period warning is silenced.
 suppress_message STA 1010
-source scripts/views_constraints.tcl
+source scripts/views_figures.tcl
+read_port_constraints scripts/views_constraints.tcl
 
 # Write the model without output loads
 # write_timing_model keeps the loads of the constraints in its clock-to-output
@@ -76,40 +77,167 @@ read_spef $spef
 set raw $views/mpt_$corner.raw
 write_timing_model -library_name mpt_$corner -cell_name mpt $raw
 puts "views: model written"
-
-# Measure the check arcs with the derates
-# write_timing_model sets the derates aside, and a top can't derate inside a
-# check arc, so every setup and hold value that it wrote is replaced by the
-# same figure measured here with the derates in place. The data delay starts
-# at the first pin behind each input, because the chip times the driver and
-# its load on the model pin itself.
-source scripts/views_figures.tcl
 set source [open $raw]
 set lines [split [read $source] \n]
 close $source
-set checks {}
+
+# List the check arcs and pin capacitances of the model
+set arcs {}
+set pin_capacitance {}
 set pin ""
 set related ""
 set check ""
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set pin ""
+  } elseif {$pin ne "" && [regexp {^\s*capacitance\s*:\s*([0-9.]+)\s*;} $line -> capacitance]} {
+    dict set pin_capacitance $pin $capacitance
   } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
   } elseif {[regexp {timing_type\s*:\s*(setup|hold)_(rising|falling)\s*;} $line -> check edge]} {
     if {$edge ne "rising"} {
       error "views: $pin has a $check check on the falling edge of $related"
     }
   } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint} $line -> transition]} {
-    set key [list $pin $related $check $transition]
-    dict set checks $key [input_check [get_ports $pin] [get_clocks $related] $check $transition 1]
-    if {[dict get $checks $key] eq ""} {
-      error "views: the model has $check of $pin against $related ($transition), which the layout does not time"
-    }
+    lappend arcs [list $pin $related $check $transition]
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     set related ""
     set check ""
   }
 }
-puts "views: [dict size $checks] check values measured"
+
+# Measure the check arcs at each input slew
+# write_timing_model sets the derates aside, and a top can't derate inside a
+# check arc, so every setup and hold value that it wrote is replaced by a table
+# measured here with the derates in place. The slews are the index of the
+# kit's own delay tables. Each is set at the port with no driving cell, so
+# the data delay includes the block's wire from the pin to its first cell.
+set check_slews {0.0186 0.0966 0.174 0.3294 0.6408 1.263 2.5074}
+set data_inputs [all_inputs -no_clocks]
+set checks {}
+foreach slew $check_slews {
+  set_input_transition $slew $data_inputs
+  set measured {}
+  foreach pin [lsort -unique [lmap arc $arcs {lindex $arc 0}]] {
+    dict set measured $pin [input_checks [get_ports $pin]]
+  }
+  foreach arc $arcs {
+    lassign $arc pin related check transition
+    set key [list $related $check $transition]
+    if {![dict exists $measured $pin $key]} {
+      error "views: the model has $check of $pin against $related ($transition), which the layout does not time at $slew ns"
+    }
+    dict lappend checks $arc [dict get $measured $pin $key]
+  }
+  puts "views: [llength $arcs] check values measured at an input slew of $slew ns"
+}
+
+# Read the drivers and loads of the sign-off limits
+# The first port entry whose name matches and whose modes include func binds,
+# as in sign-off.
+set source [open signoff/mpt.limits.toml]
+set entries {}
+set entry ""
+foreach line [split [read $source] \n] {
+  if {[regexp {^\s*\[\[?([^\]]+)\]\]?\s*$} $line -> table]} {
+    if {$entry ne ""} {
+      lappend entries $entry
+    }
+    set entry [expr {$table eq "timing.port" ? {modes {}} : ""}]
+  } elseif {$entry ne "" && [regexp {^\s*(\w+)\s*=\s*([^#]+)} $line -> key value]} {
+    dict set entry $key [lmap item [regexp -all -inline {"[^"]*"|[0-9.]+} $value] {string trim $item \"}]
+  }
+}
+if {$entry ne ""} {
+  lappend entries $entry
+}
+close $source
+set port_limits {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  foreach entry $entries {
+    set matched 0
+    foreach pattern [dict get $entry name] {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    if {$matched && ([llength [dict get $entry modes]] == 0 || "func" in [dict get $entry modes])} {
+      if {![dict exists $entry driver] || ![dict exists $entry load_ff]} {
+        error "views: the limits entry for $name has no driver or load_ff"
+      }
+      dict set port_limits $name [list [dict get $entry driver] [expr {[dict get $entry load_ff] / 1000.0}]]
+      break
+    }
+  }
+  if {![dict exists $port_limits $name]} {
+    error "views: no port entry of the limits matches $name"
+  }
+  if {![dict exists $pin_capacitance $name]} {
+    error "views: the model gives $name no capacitance"
+  }
+}
+
+# Input slew limits
+# The limits drive every input, clocks included, with their driving cell and
+# load it with the port's load, which stands for the channel and this pin. The
+# slew of that driver into the pin's capacitance plus the load is measured in
+# a session of its own on a netlist of bare ports, where the load is a lumped
+# capacitance as the chip's timer sees it.
+set probe $views/probe_$corner
+set text [open $probe.v w]
+set names [lmap port [all_inputs] {get_full_name $port}]
+set index 0
+puts $text "module slew_probe ([join [lmap name $names {format p%d [incr index]}] {, }]);"
+set index 0
+foreach name $names {
+  puts $text "  input p[incr index];"
+}
+puts $text "endmodule"
+close $text
+set text [open $probe.tcl w]
+puts $text "read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib"
+puts $text "read_verilog $probe.v"
+puts $text "link_design slew_probe"
+set index 0
+foreach name $names {
+  lassign [dict get $port_limits $name] driver load
+  set port p[incr index]
+  puts $text "set_driving_cell -lib_cell $driver \[get_ports $port\]"
+  puts $text "set_load [expr {$load + [dict get $pin_capacitance $name]}] \[get_nets $port\]"
+}
+puts $text "foreach port \[all_inputs\] \{"
+puts $text "  set pin \[sta::get_port_pin \$port\]"
+puts $text "  puts \"slew \[get_full_name \$port\] \[get_property \$pin slew_max_rise\] \[get_property \$pin slew_max_fall\]\""
+puts $text "\}"
+close $text
+set slew_limits {}
+foreach line [split [exec sta -threads 1 -no_splash -exit $probe.tcl 2>@1] \n] {
+  if {[regexp {^slew p(\d+) ([0-9.e-]+) ([0-9.e-]+)$} $line -> index rise fall]} {
+    set slew [expr {max($rise, $fall)}]
+    if {$slew <= 0.0} {
+      error "views: no slew at probe port p$index"
+    }
+    dict set slew_limits [lindex $names [expr {$index - 1}]] [expr {ceil($slew * 1e4) / 1e4}]
+  }
+}
+if {[dict size $slew_limits] != [llength $names]} {
+  error "views: the slew probe gave [dict size $slew_limits] of [llength $names] input slews"
+}
+file delete $probe.v $probe.tcl
+set range [lsort -real [dict values $slew_limits]]
+puts [format "views: input slew limits %.4f to %.4f ns" [lindex $range 0] [lindex $range end]]
+
+# Leakage
+# Leakage is taken from report_power with the default activity, so
+# state-dependent leakage is averaged at a signal probability of 0.5.
+report_power
+set power [sta::design_power [sta::cmd_scene]]
+if {[llength $power] != 24} {
+  error "views: design_power gave [llength $power] values, expected 24"
+}
+set leakage [lindex $power 2]
+puts [format "views: leakage %.2f uW at the %s corner" [expr {$leakage * 1e6}] $corner]
 
 # Supply pins
 set supplies {}
@@ -123,17 +251,25 @@ foreach terminal [[ord::get_db_block] getBTerms] {
 }
 
 # Rewrite the model
-# Supply ports become pg_pin groups and check values are replaced. The area,
-# which is written without its semicolon, becomes the macro's outline.
+# Supply ports become pg_pin groups, check values become tables and every pin
+# gets its limit. An output's limit is its load in the sign-off limits plus
+# its own capacitance, because a timer counts the pin's capacitance into the
+# load. The area, which is written without its semicolon, becomes the macro's
+# outline, and the leakage is added after it.
 set die [[ord::get_db_block] getDieArea]
 set microns [[ord::get_db_tech] getDbUnitsPerMicron]
 set outline [expr {double([$die dx]) * [$die dy] / $microns / $microns}]
+set slew_index [join [lmap slew $check_slews {format %.5f $slew}] ", "]
 set output {}
 set pin ""
+set direction ""
 set related ""
 set check ""
 set skip 0
+set template_due 1
+set limit_due 0
 set replaced 0
+set limited {input 0 output 0}
 foreach line $lines {
   if {$skip} {
     if {[regexp {^\s*\}\s*$} $line]} {
@@ -149,6 +285,13 @@ foreach line $lines {
     }
     continue
   }
+  if {$template_due && [regexp {^\s*(type|cell)\s*\(} $line]} {
+    lappend output "  lu_table_template(check_slew) \{"
+    lappend output "    variable_1 : constrained_pin_transition;"
+    lappend output "    index_1(\"$slew_index\");"
+    lappend output "  \}"
+    set template_due 0
+  }
   if {[regexp {^(\s*)pin\("([^"]+)"\)\s*\{} $line -> indent pin] && [dict exists $supplies $pin]} {
     lappend output "${indent}pg_pin(\"$pin\") \{"
     lappend output "${indent}  pg_type : [lindex [dict get $supplies $pin] 0];"
@@ -157,25 +300,52 @@ foreach line $lines {
     continue
   }
   if {[regexp {^(\s*area\s*:\s*)[0-9.]+\s*;?\s*$} $line -> head]} {
-    set line [format "%s%.3f;" $head $outline]
+    lappend output [format "%s%.3f;" $head $outline]
+    lappend output [format "    cell_leakage_power : %.1f;" [expr {$leakage * 1e12}]]
+    continue
+  } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set direction ""
+    set limit_due 1
+  } elseif {[regexp {^\s*bus\(} $line]} {
+    set limit_due 0
+  } elseif {[regexp {^\s*direction\s*:\s*(\w+)\s*;} $line -> direction]} {
+  } elseif {$limit_due && [regexp {^(\s*)capacitance\s*:\s*([0-9.]+)\s*;} $line -> indent capacitance]} {
+    lappend output $line
+    if {$direction eq "input"} {
+      lappend output [format "%smax_transition : %.4f;" $indent [dict get $slew_limits $pin]]
+    } elseif {$direction eq "output"} {
+      set load [lindex [dict get $port_limits $pin] 1]
+      lappend output [format "%smax_capacitance : %.4f;" $indent [expr {$load + $capacitance}]]
+    } else {
+      error "views: $pin has direction $direction"
+    }
+    dict incr limited $direction
+    set limit_due 0
+    continue
   } elseif {[regexp {^\s*timing\(\)} $line]} {
     set related ""
     set check ""
   } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
   } elseif {[regexp {timing_type\s*:\s*(setup|hold)_rising\s*;} $line -> check]} {
-  } elseif {$check ne "" && [regexp {^\s*(rise|fall)_constraint} $line -> transition]} {
-  } elseif {$check ne "" && [regexp {^(\s*values\(")[-0-9.e+]+("\);)\s*$} $line -> head tail]} {
-    set line [format "%s%.5f%s" $head [dict get $checks [list $pin $related $check $transition]] $tail]
+  } elseif {$check ne "" && [regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent transition]} {
+    set line "${indent}${transition}_constraint(check_slew) \{"
+  } elseif {$check ne "" && [regexp {^(\s*)values\("[-0-9.e+]+"\);\s*$} $line -> indent]} {
+    set values [lmap value [dict get $checks [list $pin $related $check $transition]] {format %.5f $value}]
+    lappend output "${indent}index_1(\"$slew_index\");"
+    set line "${indent}values(\"[join $values {, }]\");"
     incr replaced
   }
   lappend output $line
 }
-if {$replaced != [dict size $checks]} {
-  error "views: $replaced check values replaced of [dict size $checks] measured"
+if {$replaced != [llength $arcs]} {
+  error "views: $replaced check tables written of [llength $arcs] arcs"
+}
+if {[dict get $limited input] != [llength [all_inputs]] || [dict get $limited output] != [llength [all_outputs]]} {
+  error "views: limits on [dict get $limited input] of [llength [all_inputs]] inputs and [dict get $limited output] of [llength [all_outputs]] outputs"
 }
 set target [open $views/mpt_$corner.lib w]
 puts -nonewline $target [join $output \n]
 close $target
 file delete $raw
-puts "views: mpt_$corner.lib written, $replaced check values replaced, [dict size $supplies] supply pins"
+puts "views: mpt_$corner.lib written, $replaced check tables, [dict get $limited input] input and [dict get $limited output] output limits, [dict size $supplies] supply pins"
 puts "views: $corner corner took [expr {[clock seconds] - $started}] s"
