@@ -36,7 +36,7 @@ ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails
 # Every own check runs even when another fails, beside the sign-off run, so
 # that one build lists every miss. Their log is printed after the sign-off
 # run ends. The exit status is the own checks'.
-OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails handoff handoff-fails
+OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails handoff handoff-fails bank-collision-fails
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
@@ -68,6 +68,11 @@ picture:
 	MPT_DATABASE=$(PICTURE_DB) MPT_DUMP=build/layout_dump.txt \
 	  openroad -threads 1 -exit -no_splash -no_init scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/layout_dump.txt doc/layout.png 420
+
+# The bank model's same-row check, on a crossbar that grants a colliding read
+.PHONY: bank-collision-fails
+bank-collision-fails:
+	tests/cases/bank_collision.sh
 
 # Four-state reset simulation, and its case without a reset that must fail
 .PHONY: fourstate fourstate-fails
