@@ -388,7 +388,13 @@ The ``clk`` tree is built in these steps, all at the slow corner.
    The registers are clustered again, at most 8 within 300 um a
    ``sg13g2_buf_16``, and the clusters at most 8 a buffer, which takes
    one level out. On run 013's placement this and the longer trunk steps
-   moved the latest sink from 2.63 to 2.50 ns on the estimate.
+   moved the latest sink from 2.63 to 2.50 ns on the estimate. A tree
+   whose buffers drive more than 8 loads, or reach registers more than
+   300 um away, is rebuilt as well when the new tree is no deeper than
+   the split in step 6 would make it. In run 014 the split gave the west
+   input registers, which line the whole west edge, two extra levels, and
+   they were the latest sinks. On run 014's placement the rule rebuilds 45
+   trees and moves the latest sink from 2.58 to 2.48 ns on the estimate.
 5. Each memory's clock pins are driven from the free-running net in front
    of the clock gate of its capture registers, through a chain of
    ``sg13g2_buf_8`` buffers sized so that the memory is clocked about 0.05

@@ -7,6 +7,10 @@
 # such a gate. The buffers below the gate's own buffer are removed, and the
 # registers are clustered again, at most 8 within the reach, then the
 # clusters at most 8 a buffer, until the gate's buffer drives at most 8.
+# A tree is rebuilt too when registers are out of reach of their buffer or
+# a buffer drives more than 8, and the new tree is no deeper than the split
+# below would make the old one. In run 014 the latest registers, the west
+# input registers along the whole edge, got two levels from the split.
 set block [ord::get_db_block]
 set max_fanout $::env(MPT_CLOCK_MAX_FANOUT)
 set reach [expr {$::env(MPT_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
@@ -105,7 +109,28 @@ foreach gate [$block getInsts] {
     continue
   }
   set levels [mpt_gate_levels $sinks $max_fanout $reach]
-  if {$levels + 1 >= $depth} {
+  set far 0
+  foreach iterm $sinks {
+    lassign [mpt_gate_point $iterm] x y
+    lassign [mpt_gate_point [[$iterm getNet] getFirstOutput]] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      incr far
+    }
+  }
+  set crowded 0
+  foreach inst [concat [list $root] $buffers] {
+    set count 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr count
+      }
+    }
+    if {$count > $max_fanout} {
+      incr crowded
+    }
+  }
+  set split_depth [expr {$depth + ($far > 0 || $crowded > 0)}]
+  if {$levels + 1 > $split_depth || ($levels + 1 == $split_depth && $far == 0 && $crowded == 0)} {
     continue
   }
 
@@ -152,8 +177,8 @@ foreach gate [$block getInsts] {
     set members $next
     set level_reach [expr {2 * $level_reach}]
   }
-  puts [format "mpt clock gate trees: %s, %d registers, %d levels below the gate instead of %d" \
-          [$gate getName] [llength $sinks] [expr {$levels + 1}] $depth]
+  puts [format "mpt clock gate trees: %s, %d registers, %d of them out of reach, %d levels below the gate instead of %d" \
+          [$gate getName] [llength $sinks] $far [expr {$levels + 1}] $depth]
   incr rebuilt
 }
 puts "mpt clock gate trees: $rebuilt trees rebuilt, $removed buffers removed, $added [$gate_buffer getName] buffers added"
