@@ -459,6 +459,16 @@ from 513 and 580 um at an estimated 0.32 ns. In the clock tree step every
 memory input driven from more than 400 um away gets an ``sg13g2_buf_4``
 beside its pin, unless it has less than 1 ns of setup slack.
 
+Input ports
+-----------
+
+Every input port except the clocks whose loads are not all within 40 um of
+its pin gets an ``sg13g2_buf_2`` in front of the pin, in the clock tree
+step. Hold repair puts its delay cells beside the registers, so without it
+an ``err_in_data`` pin of run 013 carried up to 98 fF of the block's wire,
+where the facing instance's output is signed off to drive 10 fF across the
+channel. On run 014's placement 56 inputs get a buffer.
+
 ECO
 ---
 

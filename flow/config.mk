@@ -82,6 +82,9 @@ export MPT_RESET_BUFFER = sg13g2_buf_16
 export MPT_MEMORY_INPUT_REACH = 400
 export MPT_MEMORY_INPUT_SLACK = 1.0
 export MPT_PIN_REPAIR_BUFFER = sg13g2_buf_4
+export MPT_PORT_BUFFER = sg13g2_buf_2
+export MPT_PORT_BUFFER_REACH = 40
+export MPT_PORT_BUFFER_SKIP = clk pclk
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/post_cts.tcl
 

@@ -62,6 +62,9 @@ source flow/reset_tree.tcl
 # Buffer far memory inputs
 source flow/memory_inputs.tcl
 
+# Buffer data inputs at their pins
+source flow/port_buffers.tcl
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
