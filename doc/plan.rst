@@ -473,7 +473,9 @@ ECO
 ---
 
 The ECO works on the routed layout with sign-off's extraction of it. In
-order, it balances the clock tree, delays the resets for mode ``shift``,
+order, it shortens each memory's clock chain, one stage at a time, until
+the memory is clocked at least 0.05 ns before its capture registers,
+balances the clock tree, delays the resets for mode ``shift``,
 repairs slew, capacitance and fanout, then setup and hold, and mends the
 pins that are still over a slew or capacitance limit one by one: a
 stronger driver of the same family, or a buffer beside a load pin. Nets

@@ -32,6 +32,9 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Shorten memory clock chains that arrive late
+source flow/memory_clock_trim.tcl
+
 # Balance the clock tree on the extracted wires
 # The tree step balanced it on a placement estimate, which misses the
 # detours around the memories.
