@@ -100,7 +100,9 @@ export CAP_MARGIN = 20
 
 # ECO on the routed layout
 export MPT_ECO_SETUP_MARGIN = 0.03
-export MPT_ECO_HOLD_MARGIN = 0.03
+# The ECO's balance pads clock nets that carry no wire in its own timing.
+# In run 014 a scan hop it left at +0.03 ns came out at -0.03 ns.
+export MPT_ECO_HOLD_MARGIN = 0.08
 export MPT_ECO_SKEW_WINDOW = 0.4
 export MPT_PIN_REPAIR_ROUNDS = 2
 export MPT_SHIFT_SDC = constraints/mpt_shift.sdc

@@ -73,7 +73,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       lassign [$iterm getAvgXY] found x y
       set buffer [insert_buffer -buffer_cell $load_buffer -load_pins $pin \
                     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                    -buffer_name pin_repair -net_name pin_repair]
+                    -buffer_name pin_repair -net_name pin_repair_net]
       puts "pin repair: $kind $value at $name (limit $limit), $load_buffer [get_full_name $buffer] beside it"
     } else {
 

@@ -48,7 +48,7 @@ foreach entry $far {
   }
   insert_buffer -buffer_cell $cell -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name memory_input -net_name memory_input
+    -buffer_name memory_input -net_name memory_input_net
   puts [format "memory inputs: %s driven from %.0f um, %.2f ns of slack, buffered" $name $distance $slack]
   incr added
 }
