@@ -99,7 +99,10 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # ECO on the routed layout
-export MPT_ECO_SETUP_MARGIN = 0.03
+# The ECO repairs setup to the margin that run 011 signed with. It is the
+# first step that times on sign-off's extraction, and run 014 left +0.07 ns
+# there with a margin of 0.03 ns.
+export MPT_ECO_SETUP_MARGIN = 0.30
 # The ECO's balance pads clock nets that carry no wire in its own timing.
 # In run 014 a scan hop it left at +0.03 ns came out at -0.03 ns.
 export MPT_ECO_HOLD_MARGIN = 0.08
