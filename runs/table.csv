@@ -14,3 +14,4 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 011,4d0ac35,make signoff end to end (GDS after ECO and full sign-off),64760,1615 x 2100,51.9,,+0.272 (sign-off func slow),0.00,+0.016 (fast; shift removal -0.18),0,0 (drc 0; router 0),1487369,011-first-make-signoff.rst
 012,865ce42 ECO on run 010's routed layout,ECO with clock balance,64760,1615 x 2100,51.9,,+0.05 (ECO estimate),0.00,+0.03 (ECO estimate),0,0 (router),,012-eco-clock-balance.rst
 013,fc44ef4 flow from run 010's placement (balance before rounding),GDS after ECO; sign-off slack clocks electrical only,64760,1615 x 2100,51.9,,-0.227 (sign-off func slow; recovery only),-0.50,+0.020 (fast; shift met),0,0 (router),,013-rebuilt-clock-tree.rst
+014,487578e with balance fix 5099c4c,make signoff (machine stopped during drc; build lost),64760,1615 x 2100,51.9,,+0.07 (ECO estimate; +0.15 sign-off before ECO),0.00,-0.030 (sign-off func fast),0,0 (router),,014-first-full-build-of-the-rebuilt-tree.rst
