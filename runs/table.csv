@@ -15,3 +15,4 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 012,865ce42 ECO on run 010's routed layout,ECO with clock balance,64760,1615 x 2100,51.9,,+0.05 (ECO estimate),0.00,+0.03 (ECO estimate),0,0 (router),,012-eco-clock-balance.rst
 013,fc44ef4 flow from run 010's placement (balance before rounding),GDS after ECO; sign-off slack clocks electrical only,64760,1615 x 2100,51.9,,-0.227 (sign-off func slow; recovery only),-0.50,+0.020 (fast; shift met),0,0 (router),,013-rebuilt-clock-tree.rst
 014,487578e with balance fix 5099c4c,make signoff (machine stopped during drc; build lost),64760,1615 x 2100,51.9,,+0.07 (ECO estimate; +0.15 sign-off before ECO),0.00,-0.030 (sign-off func fast),0,0 (router),,014-first-full-build-of-the-rebuilt-tree.rst
+016,3ae89be (cloned at 9ef842b),make signoff to GDS after ECO; full sign-off with --record and own checks,64760,1615 x 2102,51.9,,+0.169 (sign-off func slow),0.00,-0.002 (sign-off func and shift fast; 1 endpoint),0,0 (drc 0; router 0),1466500,016-closure-build.rst
