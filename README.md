@@ -76,6 +76,9 @@ Open, each with its figure in `signoff/pending`:
   0.08 ns early. The same cause left -30 ps in run 014 with a hold margin
   of 0.03 ns. The fix is a second round of sign-off extraction and repair
   in the ECO, which is not built yet.
+- The reproduction of run 016's figures by a second clean clone, which
+  was stopped in its ECO, and the release, which waits for a passing
+  build.
 
 Figures that moved by more than 50 ps from run 011, the last full build
 that closed setup:
