@@ -40,9 +40,11 @@ OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this build.
+SIGNOFF_ARGS ?=
 signoff: eco
 	@$(MAKE) --no-print-directory -k own-checks > build/own-checks.log 2>&1 & checks=$$!; \
-	signoff run $(CONFIG) -D base=$(FLOW_RESULTS) -D results=$(ECO_RESULTS); \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) -D base=$(FLOW_RESULTS) -D results=$(ECO_RESULTS); \
 	wait $$checks; status=$$?; \
 	echo "own checks, from build/own-checks.log:"; cat build/own-checks.log; \
 	exit $$status

@@ -103,9 +103,11 @@ export CAP_MARGIN = 20
 # first step that times on sign-off's extraction, and run 014 left +0.07 ns
 # there with a margin of 0.03 ns.
 export MPT_ECO_SETUP_MARGIN = 0.30
-# The ECO's balance pads clock nets that carry no wire in its own timing.
-# In run 014 a scan hop it left at +0.03 ns came out at -0.03 ns.
-export MPT_ECO_HOLD_MARGIN = 0.08
+# Hold at the fast corner drops between the ECO's own timing and sign-off's
+# extraction of the rerouted layout, by 0.06 ns in run 014 and 0.08 ns in
+# run 016, where 214 endpoints fell below the ECO's 0.08 ns. The margin
+# covers the larger drop with 0.04 ns to spare.
+export MPT_ECO_HOLD_MARGIN = 0.12
 export MPT_ECO_SKEW_WINDOW = 0.4
 export MPT_PIN_REPAIR_ROUNDS = 2
 export MPT_SHIFT_SDC = constraints/mpt_shift.sdc

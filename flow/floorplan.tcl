@@ -39,7 +39,11 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(MPT_UTILIZATION)}]
 set core_width [expr {sqrt($core_area / $::env(MPT_ASPECT_RATIO))}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $::env(MPT_ASPECT_RATIO) / $row_height) * $row_height}]
+
+# Round the height to the nearest row
+# Rounding up added up to one row above the starting utilization's area,
+# which put run 016's die 4,093 um2 over the outline's goal.
+set core_height [expr {round($core_width * $::env(MPT_ASPECT_RATIO) / $row_height) * $row_height}]
 
 # Keep a margin of whole sites and rows
 # Whole sites and rows keep the cells on the routing tracks, which start at
