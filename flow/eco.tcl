@@ -32,20 +32,27 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Shorten memory clock chains that arrive late
-source flow/memory_clock_trim.tcl
+# Rebuild the clock and reset timing in the first round only
+# The second round starts from the first round's extraction and repairs
+# only what the new wires moved.
+set round $::env(MPT_ECO_ROUND)
+puts "mpt eco: round $round"
+if {$round == 1} {
+  # Shorten memory clock chains that arrive late
+  source flow/memory_clock_trim.tcl
 
-# Balance the clock tree on the extracted wires
-# The tree step balanced it on a placement estimate, which misses the
-# detours around the memories.
-set ::mpt_skew_window $::env(MPT_ECO_SKEW_WINDOW)
-set ::mpt_clock_estimate 0
-source flow/clock_balance.tcl
+  # Balance the clock tree on the extracted wires
+  # The tree step balanced it on a placement estimate, which misses the
+  # detours around the memories.
+  set ::mpt_skew_window $::env(MPT_ECO_SKEW_WINDOW)
+  set ::mpt_clock_estimate 0
+  source flow/clock_balance.tcl
 
-# Delay the resets into their synchronizers for scan shift
-# This reads the shift constraints alone and clears the timer, so it comes
-# before any net is estimated.
-source flow/reset_removal.tcl
+  # Delay the resets into their synchronizers for scan shift
+  # This reads the shift constraints alone and clears the timer, so it comes
+  # before any net is estimated.
+  source flow/reset_removal.tcl
+}
 
 # Estimate the nets that the repairs change
 # Without this, a new or changed net has no wire in this session
