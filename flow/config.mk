@@ -109,6 +109,8 @@ export MPT_ECO_SETUP_MARGIN = 0.30
 # covers the larger drop with 0.04 ns to spare.
 export MPT_ECO_HOLD_MARGIN = 0.12
 export MPT_ECO_SKEW_WINDOW = 0.4
+# The insertion target leaves 0.1 ns of the limit for the ECO's own changes.
+export MPT_ECO_INSERTION_TARGET = 2.6
 export MPT_PIN_REPAIR_ROUNDS = 2
 export MPT_SHIFT_SDC = constraints/mpt_shift.sdc
 export MPT_RESET_PORTS = rst_n presetn

@@ -41,6 +41,9 @@ if {$round == 1} {
   # Shorten memory clock chains that arrive late
   source flow/memory_clock_trim.tcl
 
+  # Take balance pads off late branches
+  source flow/clock_pad_trim.tcl
+
   # Balance the clock tree on the extracted wires
   # The tree step balanced it on a placement estimate, which misses the
   # detours around the memories.
