@@ -148,6 +148,9 @@ foreach gate [$block getInsts] {
   }
 
   # Cluster the sinks, then the clusters, one level at a time
+  # Only the leaf clusters are held to the reach. Above them a reach made
+  # more levels than the count that decided the rebuild, and in run 018 a
+  # lane's stage gate of 148 registers got four buffers below it.
   set members $sinks
   set level_reach $reach
   while {[llength $members] > $max_fanout} {
@@ -175,7 +178,7 @@ foreach gate [$block getInsts] {
       incr added
     }
     set members $next
-    set level_reach [expr {2 * $level_reach}]
+    set level_reach 1e18
   }
   puts [format "mpt clock gate trees: %s, %d registers, %d of them out of reach, %d levels below the gate instead of %d" \
           [$gate getName] [llength $sinks] $far [expr {$levels + 1}] $depth]
