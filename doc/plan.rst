@@ -386,8 +386,8 @@ The ``clk`` tree is built in these steps, all at the slow corner.
    are rebuilt. The tree builder gives each gated net a binary tree with
    four loads a buffer, so gates of 66 to 167 registers got four levels.
    The registers are clustered again, at most 8 within 300 um a
-   ``sg13g2_buf_16``, and the clusters at most 8 a buffer, which takes
-   one level out. On run 013's placement this and the longer trunk steps
+   ``sg13g2_buf_16``, and the clusters at most 8 a buffer, with no reach
+   above the leaf clusters, which takes one level out. On run 013's placement this and the longer trunk steps
    moved the latest sink from 2.63 to 2.50 ns on the estimate. A tree
    whose buffers drive more than 8 loads, or reach registers more than
    300 um away, is rebuilt as well when the new tree is no deeper than
@@ -423,7 +423,10 @@ clock arrivals within 0.05 ns (median) instead of 0.38 ns late.
 
 The ECO balances the tree once more on sign-off's extraction, with a window
 of 0.4 ns, because the estimate still misses the detours around the
-memories by up to 0.45 ns.
+memories by up to 0.45 ns. Before that it removes the tree step's balance
+pads from the path of the latest sink, lowest first, until that sink
+arrives by 2.6 ns. In run 018 a register branch below such a pad came out
+at 2.88 ns on sign-off's extraction.
 
 The insertion delay limit of 2.7 ns and the skew limit of 0.6 ns apply to
 every register clock pin and memory clock pin of ``clk`` at the slow
@@ -475,7 +478,8 @@ ECO
 The ECO works on the routed layout with sign-off's extraction of it. In
 order, it shortens each memory's clock chain, one stage at a time, until
 the memory is clocked at least 0.05 ns before its capture registers,
-balances the clock tree, delays the resets for mode ``shift``,
+removes balance pads above the latest sink, balances the clock tree,
+delays the resets for mode ``shift``,
 repairs slew, capacitance and fanout, then setup and hold, and mends the
 pins that are still over a slew or capacitance limit one by one: a
 stronger driver of the same family, or a buffer beside a load pin. Nets
@@ -483,6 +487,15 @@ that these steps change are estimated from placement, while every other
 net keeps its extraction. The changed nets are then routed incrementally
 and the antennas repaired. The log gives the slack and the limit misses
 after each step.
+
+Detailed routing lays every net again, so the unchanged nets move too, and
+sign-off's extraction of the result differs from what the ECO timed. In
+run 016 setup fell from +0.30 to +0.17 ns and hold at fast from +0.08 to
+-0.002 ns. The ECO therefore runs twice. The second round starts from
+sign-off's extraction of the first round's layout, skips the clock and
+reset steps, and repairs and routes again. On run 016's layout the second
+round inserted 6 buffers and 18 hold buffers, and sign-off then read
++0.249 ns of setup and +0.099 ns of hold (run 019).
 
 Floorplan
 =========

@@ -136,7 +136,7 @@ version 12, whose kit models leave nets undriven), and NumPy in
 | `make bench` | all testbench runs on the RTL |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | the flow to the routed layout and GDS |
-| `make eco` | the ECO on the routed layout, with sign-off's extracted parasitics |
+| `make eco` | the ECO on the routed layout in two rounds, each on sign-off's extraction of the layout before it |
 | `make signoff` | the flow, the ECO, every own check and the full `signoff` run, from a clean checkout |
 | `make views` | LEF, GDS, netlist, Liberty and SPEF at three corners, and SDC of both modes, in `build/views` |
 | `make model-compare` | the Liberty models against the routed netlist at every corner (`make model-compare-fails` shows a planted arc error is found) |
