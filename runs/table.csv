@@ -16,5 +16,6 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 013,fc44ef4 flow from run 010's placement (balance before rounding),GDS after ECO; sign-off slack clocks electrical only,64760,1615 x 2100,51.9,,-0.227 (sign-off func slow; recovery only),-0.50,+0.020 (fast; shift met),0,0 (router),,013-rebuilt-clock-tree.rst
 014,487578e with balance fix 5099c4c,make signoff (machine stopped during drc; build lost),64760,1615 x 2100,51.9,,+0.07 (ECO estimate; +0.15 sign-off before ECO),0.00,-0.030 (sign-off func fast),0,0 (router),,014-first-full-build-of-the-rebuilt-tree.rst
 016,3ae89be (cloned at 9ef842b),make signoff to GDS after ECO; full sign-off with --record and own checks,64760,1615 x 2102,51.9,,+0.169 (sign-off func slow),0.00,-0.002 (sign-off func and shift fast; 1 endpoint),0,0 (drc 0; router 0),1466500,016-closure-build.rst
+018,8100650,make signoff to GDS after ECO; full sign-off with --record and own checks (insertion fails),64760,1615 x 2098,52.0,,+0.197 (sign-off func slow),0.00,-0.035 (sign-off func fast; 3 endpoints),0,0 (drc 0; router 0),1475500,018-full-build-at-the-outline-goal.rst
 019,8266875 (second ECO round only) on run 016's layout after its ECO,second ECO round; sign-off slack and insertion only,64760,1615 x 2102,51.9,,+0.249 (sign-off func slow),0.00,+0.099 (sign-off func and shift fast),0,not checked,,019-second-eco-round.rst
 020,e767038 on run 018's placement,tree step and global route,64760,1615 x 2098,52.0,,-0.18 (global route),-0.64,,0,,,020-gate-tree-levels.rst

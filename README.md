@@ -12,7 +12,7 @@ weight memory.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run 016 after the ECO (commit 3ae89be), drawn by `make
+Routed layout of run 018 after the ECO (commit 8100650), drawn by `make
 picture`: banks 0 to 2 in the north stack, banks 3 to 5 and the weight
 memory in the south stack, each with its capture registers packed in front
 of its pins. Registers are coloured by unit: lanes (blue), scheduler
@@ -21,30 +21,31 @@ chain (purple), host side (pink). Other cells are grey.
 
 ## Targets and results
 
-The design is not signed off. Run 016 is `make signoff` from a clean clone
-on 8 threads, with the flow on the content of commit 3ae89be (record
-`runs/016-closure-build.rst`). Its sign-off run, with `--record`, ended in
-SIGNOFF FAIL on two items. One scan hop misses hold by 2.3 ps at the fast
-corner, in both modes, and the die is 3,474,093 um2 against the goal of at
-most 3,470,000 um2. Both are listed in `signoff/pending`. Every own check
-passed on the same build. The figures below are from run
-016 unless another run is named.
+The design is not signed off. Run 018 is `make signoff` from a clean clone
+of commit 8100650 on 8 threads (record `runs/018-full-build-at-the-outline-goal.rst`).
+Its sign-off run, with `--record`, ended in SIGNOFF FAIL with 26 checks
+passed. Hold at the fast corner misses on three memory data inputs and one
+scan hop, which are listed in `signoff/pending`, and the goals check failed
+only because the pending row of the die goal, which this build meets, was
+still listed. Of the own checks, the clock insertion check failed at
+2.870 ns and every other one passed. The figures below are from run 018
+unless another run is named.
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
-| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.169 ns at slow, TNS 0 | sign-off | met |
-| hold, mode `func` | slack >= 0 at slow, typical and fast | -0.0023 ns at fast on 1 of 20,507 endpoints, +0.040 ns at typical, +0.068 ns at slow | sign-off | open |
-| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | setup and removal met; hold -0.0023 ns at fast on the same scan hop | sign-off | open |
-| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.674 ns and 0.557 ns at slow | `make insertion` on sign-off's extraction | met |
-| clock pin slew and clocks | <= 150 ps at typical | met on every register | sign-off `clocks` | met |
+| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.197 ns at slow, TNS 0 | sign-off | met |
+| hold, mode `func` | slack >= 0 at slow, typical and fast | -0.035 ns at fast on 3 of 20,507 endpoints, +0.043 ns at typical, +0.109 ns at slow | sign-off | open |
+| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | setup and removal met; hold -0.022 ns at fast on 1 scan hop | sign-off | open |
+| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.870 ns and 0.507 ns at slow | `make insertion` on sign-off's extraction | open (insertion) |
+| clock pin slew and clocks | <= 150 ps at typical | 122 ps worst | sign-off `clocks` | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical` | met |
 | snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench goals | met |
 | error pass-through | <= 3 cycles | 2 cycles | bench goals | met |
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench goals | met |
 | 16-bin evaluation | < 1,600 cycles | 1,037 cycles at full load | bench goals | met |
-| static IR drop | <= 3% per rail | 0.12% on VDD (1.45 mV) and 0.12% on VSS (1.49 mV), fed at the TopMetal1 pins, at 124.3 mW | sign-off `ir` | met inside the block |
-| timing models | within 3% or 50 ps of the netlist | 6,306 figures a corner within their allowance at slow, typical and fast, under three port conditions (sharp and light, slow and heavy, the expected drivers and loads), pin limits met; the check arcs are measured on the same netlist (integration notes) | `make model-compare`, run 016 | met |
-| outline | 1.3 tall to 1 wide, 52% at the start | 1,615 x 2,100 um core, 51.9% at the start; die 3,474,093 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | open (die area) |
+| static IR drop | <= 3% per rail | 0.14% (1.64 mV) worst, fed at the TopMetal1 pins, at 124.8 mW | sign-off `ir` | met inside the block |
+| timing models | within 3% or 50 ps of the netlist | 6,306 figures a corner within their allowance at slow, typical and fast, under three port conditions (sharp and light, slow and heavy, the expected drivers and loads), pin limits met; the check arcs are measured on the same netlist (integration notes) | `make model-compare` | met |
+| outline | 1.3 tall to 1 wide, 52% at the start | 1,615.20 x 2,097.90 um core, 52.0% at the start; die 3,467,914 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | met |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | floorplan check, sign-off `routing` | met |
 | scan | full scan, 8 chains, gated clocks | 8 chains (7 on clk, 1 on pclk) shift correctly on the routed netlist | `make scan-shift` | met for shift |
@@ -55,41 +56,47 @@ passed on the same build. The figures below are from run
 
 ## Status
 
-Closed since run 011, each measured in run 016: clock insertion and skew,
-clock pin slew, the clock fanout limit, the reset recovery and removal in
-both modes, the memory input slew and the output capacitance, and the RTL
-comparison. The reset distribution is built in the tree step, memory
-inputs far from their drivers are buffered before routing, and the ECO
-trims late memory clock chains, balances the tree on sign-off's
-extraction, estimates the nets it changes and mends the last limit misses
-pin by pin.
+Closed in run 018: the die goal, with the core height rounded to the
+nearest row. Still met as in run 016: electrical limits, clock pin slew,
+reset recovery and removal in both modes, the RTL comparison, DRC and LVS.
 
 Open, each with its figure in `signoff/pending`:
 
-- The die area goal. The floorplan rounds the core up to whole rows and
-  sites, which gives 1,615.20 x 2,101.68 um (51.94%) for the current
-  synthesis and a die of 3,474,093 um2. One row less gives 52.03% and a
-  die of 3,467,913 um2.
-- Hold at the fast corner on one scan hop, -2.3 ps in both modes. The
-  capture clock passes a buffer that the ECO's balance added, and the ECO
-  timed that new clock net on a placement estimate, which read it about
-  0.08 ns early. The same cause left -30 ps in run 014 with a hold margin
-  of 0.03 ns. The fix is a second round of sign-off extraction and repair
-  in the ECO, which is not built yet.
-- The reproduction of run 016's figures by a second clean clone, which
-  was stopped in its ECO, and the release, which waits for a passing
-  build.
+- Clock insertion, 2.870 ns against 2.7 ns. The tree step padded a
+  register branch that its placement estimate put early, and on the routed
+  wires that branch came out 0.3 ns later. A `sg13g2_buf_16` there drives
+  three leaf buffers up to 460 um away over 0.32 pF. The ECO only delays
+  early branches, so it could not take the latest sink back. Run 016 had
+  met the limit at 2.674 ns on a placement one row taller.
+- Hold at the fast corner, -0.035 ns on three memory data inputs in mode
+  `func` and -0.022 ns on one scan hop in mode `shift`. The ECO repaired
+  hold to +0.12 ns on its own timing, but detailed routing lays every net
+  again and the ECO's balance pads sit on nets whose extraction it had read
+  before they were added.
+- The reproduction of a passing build by a second clean clone, and the
+  release, which waits for a passing build.
 
-Figures that moved by more than 50 ps from run 011, the last full build
-that closed setup:
+Built after run 018, each tested on its own but not yet in a full build
+(commit c6ab4f1):
 
-- Setup in mode `func` at slow fell from +0.272 to +0.169 ns. The ECO
-  repaired setup to +0.30 ns on its own timing, but the worst path then
-  came out on a `sg13g2_buf_1` (`place24386`) that drives 193 fF into the
-  crossbar's band 5 with 0.99 ns of slew. The ECO's reroute and its three
-  antenna rounds changed nets that it kept on their old extraction. The
-  same second round would repair it on the new extraction.
-- Hold at fast fell from +0.016 to -0.0023 ns, for the reason above.
+- The ECO runs a second round on sign-off's extraction of the first
+  round's layout. On run 016's layout it took sign-off's setup from +0.169
+  to +0.249 ns and hold at fast from -0.002 to +0.099 ns, with insertion
+  2.661 ns (run 019).
+- The ECO's first round removes the tree step's balance pads above the
+  latest sink until it arrives by 2.6 ns. On run 018's layout that takes
+  the latest sink from 2.876 to 2.752 ns before the ECO's balance.
+- The gate trees are grouped above their leaf clusters by fanout alone, as
+  the level count that decides the rebuild assumes. On run 018's placement
+  the latest sink on the tree step's estimate moved from 2.528 to 2.452 ns,
+  and the lane register that is latest once the pads are removed loses one
+  of its four buffers (run 020).
+
+Of the figures compared with run 016, only the insertion moved by more
+than 50 ps (2.674 to 2.870 ns), for the reason above. Setup at slow rose
+from +0.169 to +0.197 ns and hold at fast fell from -0.002 to -0.035 ns.
+Setup stays below run 011's +0.272 ns, and the ECO reached only +0.26 ns
+on its own timing against its 0.30 ns margin.
 
 Weaknesses that no check catches: the Liberty check arcs are measured on the
 same netlist and SPEF that the model comparison uses, so that comparison is
@@ -137,7 +144,7 @@ version 12, whose kit models leave nets undriven), and NumPy in
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | the flow to the routed layout and GDS |
 | `make eco` | the ECO on the routed layout in two rounds, each on sign-off's extraction of the layout before it |
-| `make signoff` | the flow, the ECO, every own check and the full `signoff` run, from a clean checkout |
+| `make signoff` | the flow, the ECO, every own check and the full `signoff` run, from a clean checkout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the build) |
 | `make views` | LEF, GDS, netlist, Liberty and SPEF at three corners, and SDC of both modes, in `build/views` |
 | `make model-compare` | the Liberty models against the routed netlist at every corner (`make model-compare-fails` shows a planted arc error is found) |
 | `make scan-shift` | a shift through every scan chain of the routed netlist (`make scan-shift-fails` shows broken chains are found) |
