@@ -117,9 +117,10 @@ Setup in mode ``func`` at slow was +0.197 ns, hold +0.109 ns at slow and
 +0.043 ns at typical. IR drop was 0.14% (1.64 mV), power 124.8 mW on the
 workload, and the evaluation took 1,037 cycles.
 
-Hold at the fast corner misses on three memory data inputs of bank 1 in
-mode ``func`` (worst -0.035 ns at ``B_DIN[12]``) and on one scan hop in mode
-``shift`` (-0.022 ns). The ECO read +0.12 ns on both. On the worst path the
+Hold at the fast corner misses on two data inputs of bank 1 in mode
+``func`` (-0.035 ns at ``B_DIN[12]`` and -0.014 ns at ``B_DIN[29]``) and on
+one scan hop of the same bank in both modes (-0.022 ns, ``read_pending`` to
+``read_data[16]``). The ECO read at least +0.12 ns on all of them. On the worst path the
 memory's clock passes an ECO balance pad whose input hangs at the end of a
 0.42 pF net, 0.38 ns from its driver. The pad's input pin is not in the
 extraction that the ECO read for that net, which is the likely reason that

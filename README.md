@@ -24,7 +24,7 @@ chain (purple), host side (pink). Other cells are grey.
 The design is not signed off. Run 018 is `make signoff` from a clean clone
 of commit 8100650 on 8 threads (record `runs/018-full-build-at-the-outline-goal.rst`).
 Its sign-off run, with `--record`, ended in SIGNOFF FAIL with 26 checks
-passed. Hold at the fast corner misses on three memory data inputs and one
+passed. Hold at the fast corner misses on two memory data inputs and one
 scan hop, which are listed in `signoff/pending`, and the goals check failed
 only because the pending row of the die goal, which this build meets, was
 still listed. Of the own checks, the clock insertion check failed at
@@ -34,7 +34,7 @@ unless another run is named.
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
 | setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.197 ns at slow, TNS 0 | sign-off | met |
-| hold, mode `func` | slack >= 0 at slow, typical and fast | -0.035 ns at fast on 3 of 20,507 endpoints, +0.043 ns at typical, +0.109 ns at slow | sign-off | open |
+| hold, mode `func` | slack >= 0 at slow, typical and fast | -0.035 ns at fast on 3 of 20,507 endpoints (two memory inputs, one scan hop), +0.043 ns at typical, +0.109 ns at slow | sign-off | open |
 | mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | setup and removal met; hold -0.022 ns at fast on 1 scan hop | sign-off | open |
 | clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.870 ns and 0.507 ns at slow | `make insertion` on sign-off's extraction | open (insertion) |
 | clock pin slew and clocks | <= 150 ps at typical | 122 ps worst | sign-off `clocks` | met |
@@ -68,8 +68,9 @@ Open, each with its figure in `signoff/pending`:
   three leaf buffers up to 460 um away over 0.32 pF. The ECO only delays
   early branches, so it could not take the latest sink back. Run 016 had
   met the limit at 2.674 ns on a placement one row taller.
-- Hold at the fast corner, -0.035 ns on three memory data inputs in mode
-  `func` and -0.022 ns on one scan hop in mode `shift`. The ECO repaired
+- Hold at the fast corner, -0.035 and -0.014 ns on two data inputs of
+  bank 1 and -0.022 ns on one scan hop of the same bank, which misses in
+  both modes. The ECO repaired
   hold to +0.12 ns on its own timing, but detailed routing lays every net
   again and the ECO's balance pads sit on nets whose extraction it had read
   before they were added.
