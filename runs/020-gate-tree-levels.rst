@@ -51,7 +51,12 @@ global route overflow              0                0
 =================================  ===============  ===============
 
 The latest sink on the tree step's estimate moved 0.076 ns earlier and the
-balance needed 17 fewer pads. Global route timing did not change.
+balance needed 17 fewer pads. Global route timing did not change. A walk
+from the clock pin of ``u_update.u_lane[5].u_pipeline.stage_forget_shift[5]``
+up to its gate in each tree step's database finds four buffers in run 018
+(``clkbuf_0_...gated_clk``, ``clkbuf_gate_736``, ``clkbuf_gate_729``,
+``clkbuf_gate_698``) and three in run 020 (``clkbuf_0_...gated_clk``,
+``clkbuf_gate_710``, ``clkbuf_gate_681``).
 
 Not checked
 -----------
