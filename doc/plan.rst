@@ -409,7 +409,18 @@ The ``clk`` tree is built in these steps, all at the slow corner.
    cloning, because a buffer level of its own would make it the latest.
    In run 013 the one register over the clock pin slew limit sat in the
    channel between two banks, 288 um from its buffer.
-7. The tree is balanced from the top down. A branch whose sinks all arrive
+7. Every tree buffer whose wires must pass a memory row is moved to the
+   point with the shortest path from its driver to its farthest load
+   around the memories, when that saves more than 20 um. Clock wires are
+   on Metal4 and Metal5, a memory blocks Metal4 and Metal5 runs east to
+   west, so a clock wire cannot cross a memory row north to south and
+   leaves the 56 um channel between two rows at its end. The tree builder
+   places its buffers on a wire estimate without this, and in run 021 it
+   left buffers in the channels with all their loads beyond a memory. In
+   its routed layout 22 clock nets had more than one and a half times
+   their bounding box in wire, up to 4.4 times, and the latest sink came
+   out at 2.84 ns. Loads on both sides of a row keep their detour.
+8. The tree is balanced from the top down. A branch whose sinks all arrive
    more than 0.35 ns before the latest sink gets a chain of
    ``sg13g2_buf_4`` in front of its driver, as long as its own latest sink
    stays below the overall latest. Early sinks that share a net with later

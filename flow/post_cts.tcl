@@ -39,6 +39,10 @@ source flow/memory_clocks.tcl
 source flow/clock_split.tcl
 detailed_placement
 
+# Move tree buffers clear of the memory rows
+source flow/clock_detours.tcl
+detailed_placement
+
 # Delay the early branches of the tree
 set ::mpt_skew_window $::env(MPT_SKEW_WINDOW)
 set ::mpt_clock_estimate 1
