@@ -419,7 +419,9 @@ The ``clk`` tree is built in these steps, all at the slow corner.
    left buffers in the channels with all their loads beyond a memory. In
    its routed layout 22 clock nets had more than one and a half times
    their bounding box in wire, up to 4.4 times, and the latest sink came
-   out at 2.84 ns. Loads on both sides of a row keep their detour.
+   out at 2.84 ns. On the same placement the moves took it to 2.60 ns
+   before the ECO and 2.52 ns after its first round (run 022). Loads on
+   both sides of a row keep their detour.
 8. The tree is balanced from the top down. A branch whose sinks all arrive
    more than 0.35 ns before the latest sink gets a chain of
    ``sg13g2_buf_4`` in front of its driver, as long as its own latest sink

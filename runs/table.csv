@@ -19,3 +19,5 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 018,8100650,make signoff to GDS after ECO; full sign-off with --record and own checks (insertion fails),64760,1615 x 2098,52.0,,+0.197 (sign-off func slow),0.00,-0.035 (sign-off func fast; 3 endpoints),0,0 (drc 0; router 0),1475500,018-full-build-at-the-outline-goal.rst
 019,8266875 (second ECO round only) on run 016's layout after its ECO,second ECO round; sign-off slack and insertion only,64760,1615 x 2102,51.9,,+0.249 (sign-off func slow),0.00,+0.099 (sign-off func and shift fast),0,not checked,,019-second-eco-round.rst
 020,e767038 on run 018's placement,tree step and global route,64760,1615 x 2098,52.0,,-0.18 (global route),-0.64,,0,,,020-gate-tree-levels.rst
+021,0dd27f7,"make signoff, stopped in the first ECO round (latest sink 2.780 ns, no pad left above it)",64760,1615 x 2098,52.0,,-0.032 (sign-off func slow before the ECO),,-0.127 (sign-off func fast before the ECO; 30 endpoints),0,0 (router),,021-pad-trim-build.rst
+022,a9baf65 on run 018's placement,"tree step, routing and the first ECO round; sign-off slack and insertion only",64760,1615 x 2098,52.0,,+0.215 (sign-off func slow after ECO round 1),,-0.010 (sign-off func fast after ECO round 1; 1 endpoint),0,0 (router),,022-clock-buffers-clear-of-memory-rows.rst

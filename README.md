@@ -62,36 +62,27 @@ reset recovery and removal in both modes, the RTL comparison, DRC and LVS.
 
 Open, each with its figure in `signoff/pending`:
 
-- Clock insertion, 2.870 ns against 2.7 ns. The tree step padded a
-  register branch that its placement estimate put early, and on the routed
-  wires that branch came out 0.3 ns later. A `sg13g2_buf_16` there drives
-  three leaf buffers up to 460 um away over 0.32 pF. The ECO only delays
-  early branches, so it could not take the latest sink back. Run 016 had
-  met the limit at 2.674 ns on a placement one row taller.
+- Clock insertion, 2.870 ns in run 018 against 2.7 ns. Run 021, `make
+  signoff` of commit 0dd27f7 with the ECO's pad removal and the gate trees
+  grouped by fanout, was stopped in its first ECO round with the latest
+  sink at 2.780 ns and no balance pad left above it (record
+  `runs/021-pad-trim-build.rst`). The cause is tree buffers in the
+  channels between memory rows, whose clock wires must route around the
+  rows. The tree step now moves them clear of the rows (commit a9baf65).
+  On run 018's placement (run 022) that took the latest sink on sign-off's
+  extraction from 2.843 to 2.603 ns before the ECO and 2.518 ns (skew 0.421 ns) after
+  its first round. It is not yet in a full build.
 - Hold at the fast corner, -0.035 and -0.014 ns on two data inputs of
-  bank 1 and -0.022 ns on one scan hop of the same bank, which misses in
-  both modes. The ECO repaired
-  hold to +0.12 ns on its own timing, but detailed routing lays every net
-  again and the ECO's balance pads sit on nets whose extraction it had read
-  before they were added.
+  bank 1 and -0.022 ns on one scan hop of the same bank in run 018, which
+  misses in both modes. The ECO repaired hold to +0.12 ns on its own
+  timing, but detailed routing lays every net again and the ECO's balance
+  pads sit on nets whose extraction it had read before they were added.
+  The ECO's second round on sign-off's extraction of the first round's
+  layout took hold at fast from -0.002 to +0.099 ns on run 016's layout
+  (run 019), and setup from +0.169 to +0.249 ns. Run 021 stopped before
+  it, so it is not yet in a full build.
 - The reproduction of a passing build by a second clean clone, and the
   release, which waits for a passing build.
-
-Built after run 018, each tested on its own but not yet in a full build
-(commit c6ab4f1):
-
-- The ECO runs a second round on sign-off's extraction of the first
-  round's layout. On run 016's layout it took sign-off's setup from +0.169
-  to +0.249 ns and hold at fast from -0.002 to +0.099 ns, with insertion
-  2.661 ns (run 019).
-- The ECO's first round removes the tree step's balance pads above the
-  latest sink until it arrives by 2.6 ns. On run 018's layout that takes
-  the latest sink from 2.876 to 2.752 ns before the ECO's balance.
-- The gate trees are grouped above their leaf clusters by fanout alone, as
-  the level count that decides the rebuild assumes. On run 018's placement
-  the latest sink on the tree step's estimate moved from 2.528 to 2.452 ns,
-  and the lane register that is latest once the pads are removed loses one
-  of its four buffers (run 020).
 
 Of the figures compared with run 016, only the insertion moved by more
 than 50 ps (2.674 to 2.870 ns), for the reason above. Setup at slow rose
@@ -103,8 +94,8 @@ Weaknesses that no check catches: the Liberty check arcs are measured on the
 same netlist and SPEF that the model comparison uses, so that comparison is
 not independent for setup and hold; one mutant survives (`served[4]`),
 which by the plan's pair schedule no test at the ports can catch
-(verification notes, Mutants). The integration notes still carry the
-figures of runs 011 and 013.
+(verification notes, Mutants). The integration notes carry run 018's
+figures.
 
 Not covered by a check: glitch power, density fill (the DRC run leaves
 density out), and shift timing of the Liberty models (there is no shift
