@@ -5,7 +5,9 @@ Run 022 took run 018's placement, which run 021 repeats exactly, through
 the clock tree step with the buffer moves of commit ``a9baf65``, global
 and detailed route and the first ECO round, on 6 threads beside run 021.
 The run's copy of the script also held a split of such nets, switched
-off, which the commit leaves out.
+off, which the commit leaves out. The tree step of the commit itself, run
+again on the same placement on 8 threads, gives a database with the same
+checksum as run 022's, so the figures below hold for the commit.
 It answers whether the detours of run 021's clock wires are the tree
 step's to fix. It is not a ``make signoff``: the second ECO round, the
 views and the full sign-off run were not made.
@@ -32,7 +34,7 @@ the buffer's own, its driver's, its loads' and their centre, and the same
 points moved just outside the memory rows. Two passes are made, so that a
 buffer can follow its driver. The log of run 022::
 
-    mpt clock detours: 2767 tree buffers, 22 drive a load more than 100 um round a memory
+    mpt clock detours: 2744 tree buffers, 22 drive a load more than 100 um round a memory
     mpt clock detours: 27 moves, 15 buffers left driving a load more than 100 um round a memory
 
 The 15 left drive loads on both sides of a memory row, or in a channel,
