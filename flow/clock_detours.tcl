@@ -275,6 +275,48 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 
+# Move leaf buffers next to their registers
+# A leaf buffer whose registers all lie in one channel, but whose driver is
+# beyond a memory row, sees the same detour wherever it stands. Standing by
+# its registers puts the long wire on its input, so that the register clock
+# pins see a short wire. In run 023 such a leaf left 155.8 ps of slew on two
+# weight store registers at typical, against 150 ps.
+set leaf_moves 0
+foreach inst $buffers {
+  set output [[$inst findITerm X] getNet]
+  if {[mpt_net_detour $output] <= $limit} {
+    continue
+  }
+  lassign [mpt_net_ends $output] ignored load_pins
+  set registers 1
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $load_pins {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [[$iterm getMTerm] getName] ne "CLK" || ![string match "sg13g2_*df*" [$master getName]]} {
+      set registers 0
+    }
+    lassign [mpt_point $iterm] load_x load_y
+    incr sum_x $load_x
+    incr sum_y $load_y
+  }
+  if {!$registers || [llength $load_pins] == 0} {
+    continue
+  }
+  set centre [list [expr {$sum_x / [llength $load_pins]}] [expr {$sum_y / [llength $load_pins]}]]
+  set excess 0
+  foreach iterm $load_pins {
+    set excess [expr {max($excess, [mpt_excess $centre $iterm])}]
+  }
+  if {$excess > $margin} {
+    continue
+  }
+  mpt_move $inst $centre
+  incr leaf_moves
+  puts [format "mpt clock detours: leaf %s moved to its registers at (%.0f, %.0f)" [$inst getName] \
+    [expr {double([lindex $centre 0]) / $dbu}] [expr {double([lindex $centre 1]) / $dbu}]]
+}
+
 # Report what is left
 # Loads that lie on both sides of a memory row, or in a channel between two
 # rows, keep their detour wherever the buffer stands.
@@ -284,4 +326,4 @@ foreach inst $buffers {
     puts [format "mpt clock detours: %s still drives a load %.0f um round a memory" [$inst getName] [expr {double($excess) / $dbu}]]
   }
 }
-puts "mpt clock detours: $moved moves, [mpt_detour_count $buffers $limit] buffers left driving a load more than 100 um round a memory"
+puts "mpt clock detours: $moved moves, $leaf_moves leaf moves, [mpt_detour_count $buffers $limit] buffers left driving a load more than 100 um round a memory"
