@@ -12,7 +12,7 @@ weight memory.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run 018 after the ECO (commit 8100650), drawn by `make
+Routed layout of run 023 after the ECO (commit fbd15e6), drawn by `make
 picture`: banks 0 to 2 in the north stack, banks 3 to 5 and the weight
 memory in the south stack, each with its capture registers packed in front
 of its pins. Registers are coloured by unit: lanes (blue), scheduler
@@ -21,29 +21,27 @@ chain (purple), host side (pink). Other cells are grey.
 
 ## Targets and results
 
-The design is not signed off. Run 018 is `make signoff` from a clean clone
-of commit 8100650 on 8 threads (record `runs/018-full-build-at-the-outline-goal.rst`).
+The design is not signed off. Run 023 is `make signoff` from a clean clone
+of commit fbd15e6 on 8 threads (record `runs/023-first-make-signoff-to-the-end.rst`).
 Its sign-off run, with `--record`, ended in SIGNOFF FAIL with 26 checks
-passed. Hold at the fast corner misses on two memory data inputs and one
-scan hop, which are listed in `signoff/pending`, and the goals check failed
-only because the pending row of the die goal, which this build meets, was
-still listed. Of the own checks, the clock insertion check failed at
-2.870 ns and every other one passed. The figures below are from run 018
-unless another run is named.
+passed. Clock pin slew at typical misses on two registers, now listed in
+`signoff/pending`, and the slack check failed only because two pending hold
+rows, which this build meets, were still listed. Every own check passed.
+The figures below are from run 023 unless another run is named.
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
-| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.197 ns at slow, TNS 0 | sign-off | met |
-| hold, mode `func` | slack >= 0 at slow, typical and fast | -0.035 ns at fast on 3 of 20,507 endpoints (two memory inputs, one scan hop), +0.043 ns at typical, +0.109 ns at slow | sign-off | open |
-| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | setup and removal met; hold -0.022 ns at fast on 1 scan hop | sign-off | open |
-| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.870 ns and 0.507 ns at slow | `make insertion` on sign-off's extraction | open (insertion) |
-| clock pin slew and clocks | <= 150 ps at typical | 122 ps worst | sign-off `clocks` | met |
+| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.051 ns at slow, TNS 0 | sign-off | met |
+| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.108 ns at fast, +0.198 ns at typical, +0.166 ns at slow | sign-off | met |
+| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | setup and removal met (removal +0.144 ns at fast); hold +0.108 ns at fast | sign-off | met |
+| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.516 ns and 0.422 ns at slow | `make insertion` on sign-off's extraction | met |
+| clock pin slew and clocks | <= 150 ps at typical | 155.81 ps on 2 of 9,966 register clock pins | sign-off `clocks` | open |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical` | met |
 | snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench goals | met |
 | error pass-through | <= 3 cycles | 2 cycles | bench goals | met |
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench goals | met |
 | 16-bin evaluation | < 1,600 cycles | 1,037 cycles at full load | bench goals | met |
-| static IR drop | <= 3% per rail | 0.14% (1.64 mV) worst, fed at the TopMetal1 pins, at 124.8 mW | sign-off `ir` | met inside the block |
+| static IR drop | <= 3% per rail | 0.19% (2.23 mV, VSS) worst, fed at the TopMetal1 pins, at 123.8 mW | sign-off `ir` | met inside the block |
 | timing models | within 3% or 50 ps of the netlist | 6,306 figures a corner within their allowance at slow, typical and fast, under three port conditions (sharp and light, slow and heavy, the expected drivers and loads), pin limits met; the check arcs are measured on the same netlist (integration notes) | `make model-compare` | met |
 | outline | 1.3 tall to 1 wide, 52% at the start | 1,615.20 x 2,097.90 um core, 52.0% at the start; die 3,467,914 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | met |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check | met |
@@ -56,39 +54,31 @@ unless another run is named.
 
 ## Status
 
-Closed in run 018: the die goal, with the core height rounded to the
-nearest row. Still met as in run 016: electrical limits, clock pin slew,
-reset recovery and removal in both modes, the RTL comparison, DRC and LVS.
+Closed in run 023: clock insertion and skew (2.516 ns and 0.422 ns), hold
+at every corner in both modes, with the tree buffers moved clear of the
+memory rows and the ECO's second round in the build. Still met as in run
+018: the die goal, electrical limits, reset recovery and removal in both
+modes, the RTL comparison, DRC and LVS.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- Clock insertion, 2.870 ns in run 018 against 2.7 ns. Run 021, `make
-  signoff` of commit 0dd27f7 with the ECO's pad removal and the gate trees
-  grouped by fanout, was stopped in its first ECO round with the latest
-  sink at 2.780 ns and no balance pad left above it (record
-  `runs/021-pad-trim-build.rst`). The cause is tree buffers in the
-  channels between memory rows, whose clock wires must route around the
-  rows. The tree step now moves them clear of the rows (commit a9baf65).
-  On run 018's placement (run 022) that took the latest sink on sign-off's
-  extraction from 2.843 to 2.603 ns before the ECO and 2.518 ns (skew 0.421 ns) after
-  its first round. It is not yet in a full build.
-- Hold at the fast corner, -0.035 and -0.014 ns on two data inputs of
-  bank 1 and -0.022 ns on one scan hop of the same bank in run 018, which
-  misses in both modes. The ECO repaired hold to +0.12 ns on its own
-  timing, but detailed routing lays every net again and the ECO's balance
-  pads sit on nets whose extraction it had read before they were added.
-  The ECO's second round on sign-off's extraction of the first round's
-  layout took hold at fast from -0.002 to +0.099 ns on run 016's layout
-  (run 019), and setup from +0.169 to +0.249 ns. Run 021 stopped before
-  it, so it is not yet in a full build.
+- Clock pin slew at typical, 155.81 ps against 150 ps on the weight
+  store's `memory_read` and `read_pending` registers (run 023), listed in
+  `signoff/pending`. Their leaf buffer stands a memory row away from them.
+  The tree step now moves such a leaf beside its registers (commit
+  9ea5d7d), not yet in a full build.
+- Setup margin. Setup at slow is met at +0.051 ns but fell from +0.215 ns
+  after the first ECO round, because the second round's hold repair ran
+  without a setup margin. Given the ECO's 0.30 ns setup margin, the same
+  round on run 023's layout ended at +0.32 ns setup and +0.12 ns hold on
+  the ECO's own timing, not yet on sign-off's extraction.
 - The reproduction of a passing build by a second clean clone, and the
   release, which waits for a passing build.
 
-Of the figures compared with run 016, only the insertion moved by more
-than 50 ps (2.674 to 2.870 ns), for the reason above. Setup at slow rose
-from +0.169 to +0.197 ns and hold at fast fell from -0.002 to -0.035 ns.
-Setup stays below run 011's +0.272 ns, and the ECO reached only +0.26 ns
-on its own timing against its 0.30 ns margin.
+Figures that moved by more than 50 ps from run 018: the insertion
+(2.870 to 2.516 ns), clock pin slew (122 to 155.81 ps), setup at slow
+(+0.197 to +0.051 ns) and hold at fast (-0.035 to +0.108 ns), for the
+causes in run 023's record.
 
 Weaknesses that no check catches: the Liberty check arcs are measured on the
 same netlist and SPEF that the model comparison uses, so that comparison is
