@@ -67,7 +67,11 @@ est::set_parasitics_src placement
 # Repair slew, capacitance and fanout, then setup and hold
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(MPT_ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(MPT_ECO_HOLD_MARGIN) -repair_tns 100
+
+# Keep the setup margin while repairing hold
+# Without it the hold repair of run 023's second round took setup at slow
+# from +0.21 to +0.07 ns on the ECO's own timing.
+repair_timing -hold -setup_margin $::env(MPT_ECO_SETUP_MARGIN) -hold_margin $::env(MPT_ECO_HOLD_MARGIN) -repair_tns 100
 puts "mpt eco: after repair"
 report_worst_slack -max
 report_worst_slack -min
