@@ -65,6 +65,11 @@ hold on the ECO's own timing::
     worst slack max 0.32
     worst slack min 0.12
 
+Sign-off's ``slack`` check on that layout, with its own extraction, read
+setup +0.297 ns at slow and hold +0.108 ns at fast, and every other timing
+item met. Its clock pin slew was still 155.81 ps, since the ECO does not
+move tree buffers.
+
 Figures
 -------
 
@@ -108,5 +113,6 @@ Not checked
 -----------
 
 The leaf buffer moves and the hold repair's setup margin are not yet in a
-full build. The second round with the setup margin was measured on the
-ECO's own timing only.
+full build. The second round with the setup margin was measured by
+sign-off's ``parasitics``, ``slack``, ``clocks`` and ``electrical`` checks
+only, on 6 threads, and the flow runs it on 8.

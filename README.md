@@ -70,8 +70,9 @@ Open:
 - Setup margin. Setup at slow is met at +0.051 ns but fell from +0.215 ns
   after the first ECO round, because the second round's hold repair ran
   without a setup margin. Given the ECO's 0.30 ns setup margin, the same
-  round on run 023's layout ended at +0.32 ns setup and +0.12 ns hold on
-  the ECO's own timing, not yet on sign-off's extraction.
+  round on run 023's layout read +0.297 ns setup at slow and +0.108 ns
+  hold at fast on sign-off's extraction (commit 416f1d2), not yet in a
+  full build.
 - The reproduction of a passing build by a second clean clone, and the
   release, which waits for a passing build.
 
