@@ -63,10 +63,13 @@ modes, the RTL comparison, DRC and LVS.
 Open:
 
 - Clock pin slew at typical, 155.81 ps against 150 ps on the weight
-  store's `memory_read` and `read_pending` registers (run 023), listed in
-  `signoff/pending`. Their leaf buffer stands a memory row away from them.
-  The tree step now moves such a leaf beside its registers (commit
-  9ea5d7d), not yet in a full build.
+  store's `memory_read` and `read_pending` registers (run 023). Their
+  leaf buffer stood a memory row away from them. The tree step now moves
+  such a leaf beside its registers (commit 9ea5d7d). In run 024, a clean
+  clone of commit 416f1d2, the worst register clock pin after the first
+  ECO round reads 106.7 ps at typical on sign-off's extraction of that
+  layout, so the pending rows are removed; the full sign-off of run 024
+  is not yet in.
 - Setup margin. Setup at slow is met at +0.051 ns but fell from +0.215 ns
   after the first ECO round, because the second round's hold repair ran
   without a setup margin. Given the ECO's 0.30 ns setup margin, the same
