@@ -62,14 +62,15 @@ modes, the RTL comparison, DRC and LVS.
 
 Open:
 
-- Clock pin slew at typical, 155.81 ps against 150 ps on the weight
-  store's `memory_read` and `read_pending` registers (run 023). Their
-  leaf buffer stood a memory row away from them. The tree step now moves
-  such a leaf beside its registers (commit 9ea5d7d). In run 024, a clean
-  clone of commit 416f1d2, the worst register clock pin after the first
-  ECO round reads 106.7 ps at typical on sign-off's extraction of that
-  layout, so the pending rows are removed; the full sign-off of run 024
-  is not yet in.
+- Clock pin slew at typical, 155.81 ps against 150 ps on two weight store
+  registers in run 023. The tree step now moves such a leaf beside its
+  registers (commit 9ea5d7d). Run 024, a clean clone with that move and
+  the ECO's setup margin, read 106.7 ps after its first ECO round and
+  passed sign-off's `slack` and `clocks` checks.
+- Clock insertion in run 024, 2.775 ns against 2.7 ns (skew 0.558 ns), on
+  a weight store data register behind its clock gate, listed in
+  `signoff/pending`; run 023 met it at 2.516 ns (record
+  `runs/024-leaf-moves-and-eco-setup-margin.rst`).
 - Setup margin. Setup at slow is met at +0.051 ns but fell from +0.215 ns
   after the first ECO round, because the second round's hold repair ran
   without a setup margin. Given the ECO's 0.30 ns setup margin, the same
