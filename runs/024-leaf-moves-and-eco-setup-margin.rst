@@ -23,10 +23,26 @@ ECO round kept setup on its own timing::
     mpt eco: before repair      worst slack max 0.21   worst slack min -0.00
     mpt eco: after routing      worst slack max 0.35   worst slack min 0.12
 
-Sign-off's checks that had ended when this record was written all passed,
-``slack`` (42 of 42 items) and ``clocks`` (16 of 16 items) among them. The
-DRC, the verdict and the renewed ``runs/signoff.csv`` of this run were not
-yet in, and are not committed from it.
+The sign-off run ended in SIGNOFF PASS, 28 checks passed, and renewed
+``runs/signoff.csv``::
+
+    SIGNOFF PASS mpt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Its figures, extracted, 5% OCV, TNS 0 everywhere:
+
+=====================  ==========  ==========  ==========
+mode, check            slow        typical     fast
+=====================  ==========  ==========  ==========
+func setup             +0.354 ns   +2.119 ns   +2.902 ns
+func hold              +0.237 ns   +0.155 ns   +0.081 ns
+shift hold             +0.295 ns   +0.173 ns   +0.081 ns
+shift removal          +0.439 ns   +0.245 ns   +0.143 ns
+=====================  ==========  ==========  ==========
+
+Register clock pin slew 106.79 ps at typical, IR drop 0.19% (VSS), power
+124.1 mW on the workload, DRC 0 (density not checked), LVS clean. Setup
+rose by 303 ps and hold at fast fell by 27 ps against run 023, for the
+ECO's setup margin.
 
 What it lost
 ------------
@@ -51,6 +67,6 @@ The insertion is therefore listed in ``signoff/pending`` with this figure.
 Not checked
 -----------
 
-The sign-off verdict and DRC of run 024, and the cause of the late branch
-named above. The two fixes are not reverted, since each one cleared the
+The cause of the late branch named above. The build is not signed off as
+a whole, because the own insertion check failed on it. The two fixes are not reverted, since each one cleared the
 miss it was made for.

@@ -22,4 +22,4 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 021,0dd27f7,"make signoff, stopped in the first ECO round (latest sink 2.780 ns, no pad left above it)",64760,1615 x 2098,52.0,,-0.032 (sign-off func slow before the ECO),,-0.127 (sign-off func fast before the ECO; 30 endpoints),0,0 (router),,021-pad-trim-build.rst
 022,a9baf65 on run 018's placement,"tree step, routing and the first ECO round; sign-off slack and insertion only",64760,1615 x 2098,52.0,,+0.215 (sign-off func slow after ECO round 1),,-0.010 (sign-off func fast after ECO round 1; 1 endpoint),0,0 (router),,022-clock-buffers-clear-of-memory-rows.rst
 023,fbd15e6,"make signoff, SIGNOFF FAIL on clock pin slew (155.81 ps at typical, 2 pins) and two pending rows to remove",64760,1615 x 2098,52.0,,+0.051 (sign-off func slow),0,+0.108 (sign-off func fast),0,0,1470500,023-first-make-signoff-to-the-end.rst
-024,9ea5d7d (to e39b7e0 before the ECO),"make signoff; sign-off slack and clocks passed, own insertion check failed (2.775 ns); verdict not in",64760,1615 x 2098,52.0,,+0.35 (ECO own timing after round 2),0,+0.12 (ECO own timing),0,,,024-leaf-moves-and-eco-setup-margin.rst
+024,9ea5d7d (to e39b7e0 before the ECO),"make signoff; SIGNOFF PASS, own insertion check failed (2.775 ns)",64760,1615 x 2098,52.0,,+0.354 (sign-off func slow),0,+0.081 (sign-off func fast),0,0,,024-leaf-moves-and-eco-setup-margin.rst

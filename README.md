@@ -12,7 +12,7 @@ weight memory.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run 023 after the ECO (commit fbd15e6), drawn by `make
+Routed layout of run 024 after the ECO (commits 9ea5d7d to e39b7e0), drawn by `make
 picture`: banks 0 to 2 in the north stack, banks 3 to 5 and the weight
 memory in the south stack, each with its capture registers packed in front
 of its pins. Registers are coloured by unit: lanes (blue), scheduler
@@ -67,7 +67,10 @@ Open:
   registers (commit 9ea5d7d). Run 024, a clean clone with that move and
   the ECO's setup margin, read 106.7 ps after its first ECO round and
   passed sign-off's `slack` and `clocks` checks.
-- Clock insertion in run 024, 2.775 ns against 2.7 ns (skew 0.558 ns), on
+- Run 024's sign-off run ended in SIGNOFF PASS (setup +0.354 ns at slow,
+  hold +0.081 ns at fast, `runs/signoff.csv` renewed from it), but its
+  own clock insertion check failed at 2.775 ns against 2.7 ns (skew
+  0.558 ns), on
   a weight store data register behind its clock gate, listed in
   `signoff/pending`; run 023 met it at 2.516 ns (record
   `runs/024-leaf-moves-and-eco-setup-margin.rst`).
