@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set margin [expr {10 * $dbu}]
 set min_gain [expr {20 * $dbu}]
+set ::mpt_tie $min_gain
 
 # Collect the memory outlines
 # Clock nets route on Metal4 and Metal5 only. A memory blocks Metal4, and
@@ -225,15 +226,47 @@ proc mpt_best_point {here driver loads margin} {
     set candidates [concat $candidates [mpt_clear_points {*}$point $margin]]
   }
   set best [mpt_buffer_cost {*}$here $driver $loads]
-  set best_point $here
+  set scored [list [list $here $best]]
   foreach point $candidates {
+    if {[mpt_inside_macro $point $margin]} {
+      continue
+    }
     set cost [mpt_buffer_cost {*}$point $driver $loads]
-    if {$cost < $best} {
-      set best $cost
+    lappend scored [list $point $cost]
+    set best [expr {min($best, $cost)}]
+  }
+
+  # Stand as near the loads as a near-shortest path allows
+  # With the long wire on its input, a buffer's loads see a short wire and a
+  # sharp edge. In run 025 a leaf beside its driver, 740 um from the clock
+  # gates that it drives, gave them 0.65 ns of slew and 0.33 ns of wire delay.
+  set best_point $here
+  set best_cost 1e18
+  set best_reach 1e18
+  foreach item $scored {
+    lassign $item point cost
+    if {$cost > $best + $::mpt_tie} {
+      continue
+    }
+    set reach [expr {$cost - [mpt_detour {*}$driver {*}$point]}]
+    if {$reach < $best_reach} {
+      set best_reach $reach
+      set best_cost $cost
       set best_point $point
     }
   }
-  return [list $best $best_point]
+  return [list $best_cost $best_point]
+}
+
+proc mpt_inside_macro {point margin} {
+  lassign $point x y
+  foreach box $::mpt_macro_boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$x > $box_x0 - $margin && $x < $box_x1 + $margin && $y > $box_y0 - $margin && $y < $box_y1 + $margin} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc mpt_move {inst point} {
