@@ -23,3 +23,4 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 022,a9baf65 on run 018's placement,"tree step, routing and the first ECO round; sign-off slack and insertion only",64760,1615 x 2098,52.0,,+0.215 (sign-off func slow after ECO round 1),,-0.010 (sign-off func fast after ECO round 1; 1 endpoint),0,0 (router),,022-clock-buffers-clear-of-memory-rows.rst
 023,fbd15e6,"make signoff, SIGNOFF FAIL on clock pin slew (155.81 ps at typical, 2 pins) and two pending rows to remove",64760,1615 x 2098,52.0,,+0.051 (sign-off func slow),0,+0.108 (sign-off func fast),0,0,1470500,023-first-make-signoff-to-the-end.rst
 024,9ea5d7d (to e39b7e0 before the ECO),"make signoff; SIGNOFF PASS, own insertion check failed (2.775 ns)",64760,1615 x 2098,52.0,,+0.354 (sign-off func slow),0,+0.081 (sign-off func fast),0,0,,024-leaf-moves-and-eco-setup-margin.rst
+025,fa19a48,"make signoff, stopped after the first ECO round; routed latest sink before the ECO 2.729 ns (weight store data registers)",64760,1615 x 2098,52.0,,,,,,,,025-weight-store-branch.rst
