@@ -212,7 +212,7 @@ proc mpt_detour_count {buffers limit} {
 }
 
 # Cheapest point for a buffer between its driver and its loads
-proc mpt_best_point {here driver loads margin} {
+proc mpt_best_point {here driver loads margin near_loads} {
   set sum_x 0
   set sum_y 0
   foreach load $loads {
@@ -226,6 +226,24 @@ proc mpt_best_point {here driver loads margin} {
     set candidates [concat $candidates [mpt_clear_points {*}$point $margin]]
   }
   set best [mpt_buffer_cost {*}$here $driver $loads]
+
+  # Keep the cheapest point unless the buffer drives clock gates alone
+  # A clock gate's delay grows most with a slow edge. Elsewhere the point
+  # nearest the farthest load can leave registers at the end of a long wire,
+  # directly or below the buffer's own loads. In run 026 a buffer moved that
+  # way left two registers 570 um from their buffer, with 297 ps of clock
+  # slew at typical.
+  if {!$near_loads} {
+    set best_point $here
+    foreach point $candidates {
+      set cost [mpt_buffer_cost {*}$point $driver $loads]
+      if {$cost < $best} {
+        set best $cost
+        set best_point $point
+      }
+    }
+    return [list $best $best_point]
+  }
   set scored [list [list $here $best]]
   foreach point $candidates {
     if {[mpt_inside_macro $point $margin]} {
@@ -284,6 +302,8 @@ puts "mpt clock detours: [llength $buffers] tree buffers, [mpt_detour_count $buf
 # farthest load round the memories, when that saves more than 20 um. A
 # second pass lets a buffer follow the moves of its driver.
 set moved 0
+set kept 0
+set register_limit [expr {$::env(MPT_CLOCK_DETOUR_REACH) * $dbu}]
 for {set pass 0} {$pass < 2} {incr pass} {
   foreach inst $buffers {
     lassign [mpt_net_ends [[$inst findITerm A] getNet]] driver
@@ -292,15 +312,41 @@ for {set pass 0} {$pass < 2} {incr pass} {
       continue
     }
     set loads {}
+    set registers 0
+    set gates 0
     foreach iterm $load_pins {
       lappend loads [mpt_point $iterm]
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match "sg13g2_*df*" $master]} {
+        set registers 1
+      }
+      if {[string match "sg13g2_slgcp*" $master]} {
+        set gates 1
+      }
     }
     set here [mpt_point [$inst findITerm A]]
     set now [mpt_buffer_cost {*}$here $driver $loads]
     if {$now - [mpt_buffer_cost {*}$here $driver $loads 1] <= $limit} {
       continue
     }
-    lassign [mpt_best_point $here $driver $loads $margin] best point
+    lassign [mpt_best_point $here $driver $loads $margin [expr {$gates && !$registers}]] best point
+
+    # Keep registers within the reach of their buffer
+    # In run 026 a buffer moved to the end of a memory row, 570 um from its
+    # two registers, which then saw 297 ps of clock slew at typical.
+    set register_reach_now 0
+    set register_reach 0
+    foreach iterm $load_pins {
+      if {[string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]} {
+        lassign [mpt_point $iterm] load_x load_y
+        set register_reach_now [expr {max($register_reach_now, [mpt_detour {*}$here $load_x $load_y])}]
+        set register_reach [expr {max($register_reach, [mpt_detour {*}$point $load_x $load_y])}]
+      }
+    }
+    if {$register_reach > $register_limit && $register_reach > $register_reach_now} {
+      incr kept
+      continue
+    }
     if {$now - $best > $min_gain} {
       mpt_move $inst $point
       incr moved
@@ -359,4 +405,4 @@ foreach inst $buffers {
     puts [format "mpt clock detours: %s still drives a load %.0f um round a memory" [$inst getName] [expr {double($excess) / $dbu}]]
   }
 }
-puts "mpt clock detours: $moved moves, $leaf_moves leaf moves, [mpt_detour_count $buffers $limit] buffers left driving a load more than 100 um round a memory"
+puts "mpt clock detours: $moved moves, $kept kept beside their registers, $leaf_moves leaf moves, [mpt_detour_count $buffers $limit] buffers left driving a load more than 100 um round a memory"
