@@ -24,3 +24,5 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 023,fbd15e6,"make signoff, SIGNOFF FAIL on clock pin slew (155.81 ps at typical, 2 pins) and two pending rows to remove",64760,1615 x 2098,52.0,,+0.051 (sign-off func slow),0,+0.108 (sign-off func fast),0,0,1470500,023-first-make-signoff-to-the-end.rst
 024,9ea5d7d (to e39b7e0 before the ECO),"make signoff; SIGNOFF PASS, own insertion check failed (2.775 ns)",64760,1615 x 2098,52.0,,+0.354 (sign-off func slow),0,+0.081 (sign-off func fast),0,0,,024-leaf-moves-and-eco-setup-margin.rst
 025,fa19a48,"make signoff, stopped after the first ECO round; routed latest sink before the ECO 2.729 ns (weight store data registers)",64760,1615 x 2098,52.0,,,,,,,,025-weight-store-branch.rst
+026,82bd48e,"make signoff --record; SIGNOFF FAIL on clock pin slew (297.02 ps at typical, 2 pins); own insertion 2.504 ns, skew 0.472 ns",64656,1615 x 2098,52.0,63.3,+0.325 (sign-off func slow),0,+0.097 (sign-off func fast),0,0,1475793,026-weight-store-branch-full-build.rst
+027,82bd48e,"make signoff, second clean clone; figures equal to run 026, SIGNOFF FAIL on the same slew, record check passed against run 024",64656,1615 x 2098,52.0,63.3,+0.325 (sign-off func slow),0,+0.097 (sign-off func fast),0,0,1475793,026-weight-store-branch-full-build.rst

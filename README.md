@@ -12,7 +12,7 @@ weight memory.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run 024 after the ECO (commits 9ea5d7d to e39b7e0), drawn by `make
+Routed layout of run 026 after the ECO (commit 82bd48e), drawn by `make
 picture`: banks 0 to 2 in the north stack, banks 3 to 5 and the weight
 memory in the south stack, each with its capture registers packed in front
 of its pins. Registers are coloured by unit: lanes (blue), scheduler
@@ -21,72 +21,60 @@ chain (purple), host side (pink). Other cells are grey.
 
 ## Targets and results
 
-The design is not signed off. Run 023 is `make signoff` from a clean clone
-of commit fbd15e6 on 8 threads (record `runs/023-first-make-signoff-to-the-end.rst`).
-Its sign-off run, with `--record`, ended in SIGNOFF FAIL with 26 checks
-passed. Clock pin slew at typical misses on two registers, now listed in
-`signoff/pending`, and the slack check failed only because two pending hold
-rows, which this build meets, were still listed. Every own check passed.
-The figures below are from run 023 unless another run is named.
+The design is not signed off. Run 026 is `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of commit 82bd48e on 8 threads (record
+`runs/026-weight-store-branch-full-build.rst`). Its sign-off run ended in SIGNOFF FAIL with
+27 checks passed and one failed, `clocks`: two registers have 297.02 ps of
+clock pin slew at typical against 150 ps. Run 027, a second clean clone of
+the same commit, gave the same figures. The figures below are from run 026.
+`runs/signoff.csv` is still run 024's, the last build whose sign-off run
+passed, and run 027 was within its tolerance.
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
-| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.051 ns at slow, TNS 0 | sign-off | met |
-| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.108 ns at fast, +0.198 ns at typical, +0.166 ns at slow | sign-off | met |
-| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | setup and removal met (removal +0.144 ns at fast); hold +0.108 ns at fast | sign-off | met |
-| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.516 ns and 0.422 ns at slow | `make insertion` on sign-off's extraction | met |
-| clock pin slew and clocks | <= 150 ps at typical | 155.81 ps on 2 of 9,966 register clock pins | sign-off `clocks` | open |
+| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.325 ns at slow, TNS 0 | sign-off | met |
+| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.097 ns at fast, +0.161 ns at typical, +0.244 ns at slow | sign-off | met |
+| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | hold +0.114 ns at fast, removal +0.148 ns at fast | sign-off | met |
+| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.504 ns and 0.472 ns at slow | `make insertion` on sign-off's extraction | met |
+| clock pin slew | <= 150 ps at typical | 297.02 ps on 2 of 9,966 register clock pins | sign-off `clocks` | open |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical` | met |
 | snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench goals | met |
 | error pass-through | <= 3 cycles | 2 cycles | bench goals | met |
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench goals | met |
 | 16-bin evaluation | < 1,600 cycles | 1,037 cycles at full load | bench goals | met |
-| static IR drop | <= 3% per rail | 0.19% (2.23 mV, VSS) worst, fed at the TopMetal1 pins, at 123.8 mW | sign-off `ir` | met inside the block |
+| static IR drop | <= 3% per rail | 0.19% (2.26 mV) worst, fed at the TopMetal1 pins, at 124.1 mW | sign-off `ir` | met inside the block |
 | timing models | within 3% or 50 ps of the netlist | 6,306 figures a corner within their allowance at slow, typical and fast, under three port conditions (sharp and light, slow and heavy, the expected drivers and loads), pin limits met; the check arcs are measured on the same netlist (integration notes) | `make model-compare` | met |
-| outline | 1.3 tall to 1 wide, 52% at the start | 1,615.20 x 2,097.90 um core, 52.0% at the start; die 3,467,914 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | met |
+| outline | 1.3 tall to 1 wide, 52% at the start | 1,615.20 x 2,097.90 um core, 52.0% at the start; die 3,467,912 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | met |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | floorplan check, sign-off `routing` | met |
 | scan | full scan, 8 chains, gated clocks | 8 chains (7 on clk, 1 on pclk) shift correctly on the routed netlist | `make scan-shift` | met for shift |
 | control outputs after reset | none unknown in a four-state simulation | none unknown in 400 cycles after reset | `make fourstate`, elaborated RTL | met on RTL |
 | netlist against RTL | proved, or random cycles where unproved | matched to the RTL (6 of 6 items), with `scan_en` and `test_mode` at 0 and the scan outputs left out | sign-off `rtl` | met |
 | DRC and LVS | no violation | DRC 0 violations (density not checked), LVS clean | sign-off `drc`, `lvs` | met |
-| cells | about 32,000 | 64,760 logic cells (L = 6) | synthesis | over the estimate; inside the sign-off size bar |
+| cells | about 32,000 | 64,656 logic cells (L = 6) | sign-off `size` | over the estimate; inside the sign-off size bar |
 
 ## Status
 
-Closed in run 023: clock insertion and skew (2.516 ns and 0.422 ns), hold
-at every corner in both modes, with the tree buffers moved clear of the
-memory rows and the ECO's second round in the build. Still met as in run
-018: the die goal, electrical limits, reset recovery and removal in both
-modes, the RTL comparison, DRC and LVS.
+Closed in run 026: clock insertion and skew, 2.504 ns and 0.472 ns (run
+024: 2.775 ns and 0.558 ns), after the tree step stopped leaving the weight
+store's leaf beside its driver, 740 um from the clock gates it drives
+(record `runs/025-weight-store-branch.rst`). Still met: setup with 0.325 ns
+at slow, hold at every corner in both modes, resets, electrical limits,
+the die goal, the RTL comparison, DRC and LVS, and every own check, in
+both run 026 and run 027.
 
 Open:
 
-- Clock pin slew at typical, 155.81 ps against 150 ps on two weight store
-  registers in run 023. The tree step now moves such a leaf beside its
-  registers (commit 9ea5d7d). Run 024, a clean clone with that move and
-  the ECO's setup margin, read 106.7 ps after its first ECO round and
-  passed sign-off's `slack` and `clocks` checks.
-- Run 024's sign-off run ended in SIGNOFF PASS (setup +0.354 ns at slow,
-  hold +0.081 ns at fast, `runs/signoff.csv` renewed from it), but its
-  own clock insertion check failed at 2.775 ns against 2.7 ns (skew
-  0.558 ns), on
-  a weight store data register behind its clock gate, listed in
-  `signoff/pending`; run 023 met it at 2.516 ns (record
-  `runs/024-leaf-moves-and-eco-setup-margin.rst`).
-- Setup margin. Setup at slow is met at +0.051 ns but fell from +0.215 ns
-  after the first ECO round, because the second round's hold repair ran
-  without a setup margin. Given the ECO's 0.30 ns setup margin, the same
-  round on run 023's layout read +0.297 ns setup at slow and +0.108 ns
-  hold at fast on sign-off's extraction (commit 416f1d2), not yet in a
-  full build.
-- The reproduction of a passing build by a second clean clone, and the
-  release, which waits for a passing build.
+- Clock pin slew at typical, 297.02 ps on two registers in run 026,
+  listed in `signoff/pending`. The same tree step change that closed the
+  insertion moved their buffer 570 um away from them. Commit 01eab94
+  keeps such buffers beside their registers; it is measured on the tree
+  step and a global route only, not in a full build.
+- Release 1.0 waits for a build that passes sign-off with every own check.
 
-Figures that moved by more than 50 ps from run 018: the insertion
-(2.870 to 2.516 ns), clock pin slew (122 to 155.81 ps), setup at slow
-(+0.197 to +0.051 ns) and hold at fast (-0.035 to +0.108 ns), for the
-causes in run 023's record.
+Figures that moved by more than 50 ps from run 024: the insertion
+(-271 ps), skew (-86 ps), clock pin slew (+190 ps) and func setup at
+typical (-116 ps), for the causes in run 026's record.
 
 Weaknesses that no check catches: the Liberty check arcs are measured on the
 same netlist and SPEF that the model comparison uses, so that comparison is
