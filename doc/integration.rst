@@ -108,14 +108,14 @@ attribute            pins                  value
 ===================  ====================  ================================================
 
 The slews are measured in OpenSTA on a netlist of bare ports, where the load
-is lumped as your timer sees it. The models of run 018 have these ranges:
+is lumped as your timer sees it. The models of run 026 have these ranges:
 
 ======  =========================  ==================  ==================  ==========================
 corner  ``max_transition`` (ns)    ``clk`` (ns)        ``pclk`` (ns)       ``max_capacitance`` (pF)
 ======  =========================  ==================  ==================  ==========================
-slow    0.0466 to 0.0695           0.0853              0.0985              0.0109 to 0.1056
-typ     0.0293 to 0.0441           0.0554              0.0630              0.0108 to 0.0953
-fast    0.0196 to 0.0289           0.0370              0.0414              0.0107 to 0.0851
+slow    0.0466 to 0.0717           0.0853              0.0985              0.0109 to 0.1055
+typ     0.0293 to 0.0453           0.0554              0.0631              0.0108 to 0.0953
+fast    0.0196 to 0.0297           0.0371              0.0414              0.0107 to 0.0851
 ======  =========================  ==================  ==================  ==========================
 
 A chip that keeps to the limits keeps every port within the conditions the
@@ -125,8 +125,8 @@ the model.
 
 The flow places an ``sg13g2_buf_2`` beside the pin of every input other
 than ``clk`` and ``pclk`` whose loads lie more than 40 um from it, so the
-block's wire on an input pin stays short. In run 018 every ``err_in_data``
-pin carries 2.6 to 4.4 fF (typical corner) and ``err_out_ready`` 4.4 fF.
+block's wire on an input pin stays short. In run 026 every ``err_in_data``
+pin carries 2.8 to 4.4 fF (typical corner) and ``err_out_ready`` 4.3 fF.
 Both are within the 10 fF that the facing instance's outputs are signed off
 to drive. The chain stays within the block's signed-off port conditions as
 long as the channel wire between two instances adds no more than 5.6 fF.
@@ -163,7 +163,7 @@ two neighbours comes out of the time left for the channel wire between
 them.
 
 The table gives the clock arrival at the register clock pins of ``clk``,
-from the ``clk`` pin, in run 018 after its ECO, on sign-off's extraction.
+from the ``clk`` pin, in run 026 after its ECO, on sign-off's extraction.
 The mean is sign-off's ``clock_arrival_clk`` figure of that run, and the
 earliest and latest pins come from the same timing run. The figures hold
 no on-chip variation.
@@ -171,19 +171,20 @@ no on-chip variation.
 ========  =========  =============  ===========  ===========
 corner    mean (ns)  earliest (ns)  latest (ns)  spread (ns)
 ========  =========  =============  ===========  ===========
-slow      2.42       2.26           2.73         0.47
-typical   1.60       1.47           1.85         0.37
-fast      1.12       1.02           1.34         0.32
+slow      2.12       1.94           2.39         0.45
+typical   1.41       1.28           1.64         0.36
+fast      0.99       0.89           1.19         0.30
 ========  =========  =============  ===========  ===========
 
 ``make insertion`` applies the 5% late derate of the constraints and also
-counts the memory clock pins. On the same layout it reads 2.870 ns at the
-latest pin and 0.507 ns of spread at the slow corner. Skew meets the
-specification's 0.6 ns, and insertion is 170 ps over its 2.7 ns, which is
-listed as open. The mean arrival of ``pclk`` is 0.47 ns at slow, 0.30 ns at
-typical and 0.21 ns at fast.
+counts the memory clock pins. On the same layout it reads 2.504 ns at the
+latest pin and 0.472 ns of spread at the slow corner, within the
+specification's 2.7 ns and 0.6 ns. The mean arrival of ``pclk`` is 0.47 ns
+at slow, 0.30 ns at typical and 0.21 ns at fast.
 
-Run 018 is the latest full build, a ``make signoff`` from a clean checkout.
+Run 026 is the latest full build, a ``make signoff`` from a clean checkout.
+It is not signed off: two registers miss the clock pin slew limit at
+typical, which the README lists as open.
 
 Resets
 ------
@@ -308,7 +309,7 @@ Power
 ``VDD`` and ``VSS`` leave the block on vertical TopMetal1 straps, which are
 its supply pins. Each strap is 2.2 um wide and runs the height of the core.
 The two nets alternate 37.8 um apart, so each repeats every 75.6 um, and the
-LEF of run 018 has 22 ``VSS`` straps, the first centred 23.68 um from the
+LEF of run 026 has 22 ``VSS`` straps, the first centred 23.68 um from the
 west edge, and 21 ``VDD`` straps, the first at 61.48 um. Inside the block
 the straps reach the Metal1 rails of the cells, and the Metal4 supply pins
 of the memories through horizontal Metal5 straps.
@@ -317,13 +318,13 @@ Run your TopMetal2 straps horizontally across the instance and drop TopVia2
 vias wherever one crosses a strap of its own net. The block has no
 TopMetal2 shape.
 
-Sign-off of run 018 measured a static IR drop of 0.14% on ``VDD`` (1.64 mV)
-and 0.13% on ``VSS`` (1.52 mV) at the typical corner (1.2 V), with the
-125 mW of the bench's workload and without glitch power. The sign-off
+Sign-off of run 026 measured a static IR drop of 0.13% on ``VDD`` (1.57 mV)
+and 0.19% on ``VSS`` (2.26 mV) at the typical corner (1.2 V), with the
+124 mW of the bench's workload and without glitch power. The sign-off
 configuration names no feed points, so each net was fed along the whole
 length of every TopMetal1 strap. The drop along TopMetal1 between your vias
 is therefore not in these figures. It can be estimated as follows. A
-``VDD`` strap carries about 5.0 mA (104 mA over 21 straps), and TopMetal1
+``VDD`` strap carries about 4.9 mA (103 mA over 21 straps), and TopMetal1
 has 0.021 ohm per square, which is 9.5 mohm per um on a 2.2 um strap. With
 the current drawn evenly along the strap and vias every P um, the peak drop
 between two vias is r i P^2 / 8, where r is the strap's resistance per um
@@ -331,35 +332,35 @@ and i is about 2.4 uA per um. That is 0.25 mV (0.02%) at P = 300 um and
 2.8 mV (0.23%) at P = 1,000 um.
 
 The specification allows 3% of static drop per rail, and the drops of the
-chip and the block add. Of that, the block takes 0.14% on ``VDD`` and
-0.13% on ``VSS``, which leaves 2.86% and 2.87% to the chip, from its supply to
+chip and the block add. Of that, the block takes 0.13% on ``VDD`` and
+0.19% on ``VSS``, which leaves 2.87% and 2.81% to the chip, from its supply to
 the TopMetal1 straps, including the TopMetal1 between your vias. The
 block's own sign-off holds it to the whole 3%, so budget with the measured
 figures and not with that limit.
 
-On the bench's sustained workload the block draws 124.8 mW at the typical
-corner (sign-off of run 018): 95.0 mW internal, 29.8 mW switching and
-0.02 mW leakage, with 35.0 mW in the clock network and 35.9 mW in the
+On the bench's sustained workload the block draws 124.1 mW at the typical
+corner (sign-off of run 026): 94.4 mW internal, 29.7 mW switching and
+0.02 mW leakage, with 34.4 mW in the clock network and 35.9 mW in the
 memories. Sign-off computes power at the typical corner only, from a
 simulation without cell delays, so glitch power is not included.
 
 Leakage at each corner was computed with OpenSTA's ``report_power`` on the
-layout of run 018 after the ECO, in the session that writes that corner's
+layout of run 026 after the ECO, in the session that writes that corner's
 model, with its libraries and the default signal probability of 0.5, so
 state-dependent leakage is averaged. The models carry these figures.
 
 ======  =============  ==============================================
 corner  leakage (uW)   note
 ======  =============  ==============================================
-slow    100.8          1.08 V, 125 C
-typ     22.0           sign-off of run 018 gave 21.8 with the workload
+slow    100.7          1.08 V, 125 C
+typ     22.0           sign-off of run 026 gave 21.8 with the workload
 fast    49.2           cells at -40 C, memories at -55 C
 ======  =============  ==============================================
 
 Placement and chip-level work
 =============================
 
-The outline is 1,635.36 by 2,120.58 um in the LEF of run 018. The LEF
+The outline is 1,635.36 by 2,120.58 um in the LEF of run 026. The LEF
 obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so your
 routing can cross the instance only on TopMetal2. The bus pins are on
 Metal3 on the west and east edges, within the height of the central band.
@@ -380,12 +381,12 @@ These are left to the chip:
   without density fill, and the block's DRC run left the density rules out.
   Fill the instance with the rest of the chip and check density there. The
   SPEF and the Liberty models hold no fill capacitance.
-* Antennas at the boundary. The block's antenna check (sign-off of run 018)
+* Antennas at the boundary. The block's antenna check (sign-off of run 026)
   covers only the wires inside the outline. A net that crosses the outline
   is checked at the chip, where your wire joins the block's. Every signal
   pin of the LEF carries what its net reaches inside the block, as
   ``ANTENNAGATEAREA`` on inputs and ``ANTENNADIFFAREA`` on outputs, summed
-  from the LEF figures of the cells and SRAM pins on that net. In run 018 no
+  from the LEF figures of the cells and SRAM pins on that net. In run 026 no
   antenna diode sits on a port net, and ``apb_pwdata[24]`` to
   ``apb_pwdata[31]`` reach no gate and carry a gate area of 0. ``make
   handoff`` fails when a signal pin has no figure.
@@ -423,59 +424,59 @@ one-period maximum delay between the clocks, and its hold against ``pclk``
 is not checked. ``test_mode`` is held for the whole test and has no figure.
 
 The hold of ``scan_in[0]`` to ``scan_in[6]`` is positive because the core
-clock reaches the registers about 2.4 ns after the ``clk`` pin at the slow
-corner. In run 018, ``rst_n`` needs 1.8 ns of recovery at the slow corner,
+clock reaches the registers about 2.1 ns after the ``clk`` pin at the slow
+corner. In run 026, ``rst_n`` needs 2.6 ns of recovery at the slow corner,
 because the bypassed reset reaches the core registers through the
 test-mode multiplexer and the ``sg13g2_buf_16`` that drives the reset
-distribution. ``scan_en`` needs 13 ns of setup at the slow corner because
+distribution. ``scan_en`` needs 15.5 ns of setup at the slow corner because
 it reaches the scan multiplexer of every register. All of these fit in the
 40 ns shift period.
 
 ``make shift-timing`` writes the table from the routed block, one OpenROAD
 session a corner, with the views' SPEF and ``mpt_shift.sdc``. The figures
-below are from run 018 after its ECO, the latest full build.
+below are from run 026 after its ECO, the latest full build.
 
-.. Generated by make shift-timing MPT_RUN=018, from run 018. Do not edit by hand.
+.. Generated by make shift-timing MPT_RUN=026, from run 026. Do not edit by hand.
 
 ================  =====  ====================  =======  =======  =======
 pin               clock  figure                   slow  typical     fast
 ================  =====  ====================  =======  =======  =======
-``scan_in[0]``    clk    setup                  -1.278   -0.889   -0.661
-``scan_in[0]``    clk    hold                    1.709    1.164    0.850
-``scan_out[0]``   clk    clock to output, max    4.252    2.672    1.781
-``scan_out[0]``   clk    clock to output, min    3.727    2.336    1.565
-``scan_in[1]``    clk    setup                  -1.405   -0.968   -0.693
-``scan_in[1]``    clk    hold                    1.885    1.253    0.887
-``scan_out[1]``   clk    clock to output, max    4.030    2.546    1.706
-``scan_out[1]``   clk    clock to output, min    3.461    2.181    1.478
-``scan_in[2]``    clk    setup                  -1.231   -0.825   -0.588
-``scan_in[2]``    clk    hold                    1.721    1.122    0.789
-``scan_out[2]``   clk    clock to output, max    4.976    3.141    2.089
-``scan_out[2]``   clk    clock to output, min    4.280    2.689    1.805
-``scan_in[3]``    clk    setup                  -0.760   -0.586   -0.452
-``scan_in[3]``    clk    hold                    1.242    0.881    0.662
-``scan_out[3]``   clk    clock to output, max    4.176    2.691    1.857
-``scan_out[3]``   clk    clock to output, min    3.667    2.364    1.639
-``scan_in[4]``    clk    setup                  -1.114   -0.774   -0.565
-``scan_in[4]``    clk    hold                    1.583    1.060    0.763
-``scan_out[4]``   clk    clock to output, max    4.478    2.843    1.919
-``scan_out[4]``   clk    clock to output, min    3.911    2.477    1.682
-``scan_in[5]``    clk    setup                  -1.244   -0.857   -0.621
-``scan_in[5]``    clk    hold                    1.724    1.150    0.819
-``scan_out[5]``   clk    clock to output, max    3.920    2.561    1.773
-``scan_out[5]``   clk    clock to output, min    3.435    2.246    1.562
-``scan_in[6]``    clk    setup                  -1.317   -0.937   -0.693
-``scan_in[6]``    clk    hold                    1.764    1.207    0.881
-``scan_out[6]``   clk    clock to output, max    4.180    2.769    1.954
-``scan_out[6]``   clk    clock to output, min    3.719    2.470    1.740
-``scan_in[7]``    pclk   setup                   0.676    0.400    0.257
-``scan_in[7]``    pclk   hold                   -0.391   -0.234   -0.147
-``scan_out[7]``   pclk   clock to output, max    2.107    1.310    0.865
-``scan_out[7]``   pclk   clock to output, min    1.785    1.108    0.737
-``rst_n``         clk    recovery                1.813    1.016    0.588
-``rst_n``         clk    removal                 1.297    0.984    0.779
-``presetn``       pclk   recovery                2.063    1.254    0.792
-``presetn``       pclk   removal                -0.117   -0.050   -0.018
-``scan_en``       clk    setup                  13.109    7.485    4.225
-``scan_en``       clk    hold                    0.792    0.769    0.690
+``scan_in[0]``    clk    setup                  -0.948   -0.680   -0.517
+``scan_in[0]``    clk    hold                    1.345    0.933    0.691
+``scan_out[0]``   clk    clock to output, max    3.928    2.463    1.621
+``scan_out[0]``   clk    clock to output, min    3.400    2.122    1.410
+``scan_in[1]``    clk    setup                  -0.461   -0.378   -0.292
+``scan_in[1]``    clk    hold                    0.908    0.649    0.483
+``scan_out[1]``   clk    clock to output, max    3.662    2.324    1.561
+``scan_out[1]``   clk    clock to output, min    3.122    1.975    1.343
+``scan_in[2]``    clk    setup                  -1.055   -0.743   -0.540
+``scan_in[2]``    clk    hold                    1.501    1.008    0.721
+``scan_out[2]``   clk    clock to output, max    4.626    2.927    1.942
+``scan_out[2]``   clk    clock to output, min    3.957    2.490    1.670
+``scan_in[3]``    clk    setup                  -0.359   -0.341   -0.289
+``scan_in[3]``    clk    hold                    0.809    0.617    0.484
+``scan_out[3]``   clk    clock to output, max    4.009    2.580    1.770
+``scan_out[3]``   clk    clock to output, min    3.504    2.257    1.556
+``scan_in[4]``    clk    setup                  -0.880   -0.635   -0.475
+``scan_in[4]``    clk    hold                    1.326    0.906    0.662
+``scan_out[4]``   clk    clock to output, max    4.189    2.673    1.807
+``scan_out[4]``   clk    clock to output, min    3.650    2.323    1.579
+``scan_in[5]``    clk    setup                  -1.005   -0.720   -0.532
+``scan_in[5]``    clk    hold                    1.453    0.992    0.715
+``scan_out[5]``   clk    clock to output, max    3.708    2.397    1.652
+``scan_out[5]``   clk    clock to output, min    3.256    2.105    1.456
+``scan_in[6]``    clk    setup                  -0.951   -0.694   -0.519
+``scan_in[6]``    clk    hold                    1.361    0.938    0.690
+``scan_out[6]``   clk    clock to output, max    3.754    2.482    1.749
+``scan_out[6]``   clk    clock to output, min    3.338    2.213    1.558
+``scan_in[7]``    pclk   setup                   0.704    0.421    0.271
+``scan_in[7]``    pclk   hold                   -0.414   -0.253   -0.159
+``scan_out[7]``   pclk   clock to output, max    2.037    1.267    0.842
+``scan_out[7]``   pclk   clock to output, min    1.729    1.073    0.719
+``rst_n``         clk    recovery                2.644    1.425    0.759
+``rst_n``         clk    removal                 0.829    0.673    0.542
+``presetn``       pclk   recovery                2.072    1.260    0.795
+``presetn``       pclk   removal                -0.121   -0.052   -0.019
+``scan_en``       clk    setup                  15.501    8.821    4.980
+``scan_en``       clk    hold                    0.592    0.637    0.591
 ================  =====  ====================  =======  =======  =======

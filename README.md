@@ -80,7 +80,7 @@ Weaknesses that no check catches: the Liberty check arcs are measured on the
 same netlist and SPEF that the model comparison uses, so that comparison is
 not independent for setup and hold; one mutant survives (`served[4]`),
 which by the plan's pair schedule no test at the ports can catch
-(verification notes, Mutants). The integration notes carry run 018's
+(verification notes, Mutants). The integration notes carry run 026's
 figures.
 
 Not covered by a check: glitch power, density fill (the DRC run leaves
