@@ -126,8 +126,27 @@ after every other branch. In run 026 that branch read 2.468 ns before the
 ECO on sign-off's extraction, so the routed insertion may come close to
 2.6 ns.
 
+The tree step's database of that change was then globally and detailed
+routed on run 025's placement with the flow's own settings on 8 threads
+(ORFS ``route`` and ``finish``, no ECO). On the flow's own extraction of
+the routed layout (OpenRCX, ``6_final.spef``, not sign-off's), against run
+026's routed layout before its ECO on the same extraction:
+
+======================================  ==========  ==========
+figure, routed, before the ECO          run 026     01eab94
+======================================  ==========  ==========
+worst register clock pin slew, typical  296.7 ps    72.8 ps
+latest sink, slow                       2.421 ns    2.515 ns
+earliest sink, slow                     1.918 ns    1.934 ns
+======================================  ==========  ==========
+
+The slew miss is gone in that layout, and the latest sink, now lane 5's
+product registers below the gate tree that crosses bank 2, is 94 ps later
+than run 026's. Sign-off's extraction read run 026's layout 89 ps later than
+the flow's, so the insertion after the ECO may be near 2.6 ns.
+
 Not checked
 -----------
 
-That change has not been through routing, the ECO or sign-off. The
-insertion and slew it gives after routing are not known.
+That change has not been through the ECO, sign-off or the own checks in a
+full build, so its insertion and slew after the ECO are not known.

@@ -68,8 +68,10 @@ Open:
 - Clock pin slew at typical, 297.02 ps on two registers in run 026,
   listed in `signoff/pending`. The same tree step change that closed the
   insertion moved their buffer 570 um away from them. Commit 01eab94
-  keeps such buffers beside their registers; it is measured on the tree
-  step and a global route only, not in a full build.
+  keeps such buffers beside their registers. Routed on run 025's
+  placement without the ECO, its worst register clock pin slew is 72.8 ps
+  at typical and its latest sink 94 ps later than run 026's (flow's own
+  extraction); it has not been through a full build.
 - Release 1.0 waits for a build that passes sign-off with every own check.
 
 Figures that moved by more than 50 ps from run 024: the insertion
