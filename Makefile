@@ -9,9 +9,10 @@ all: signoff
 # Physical flow stages (synth, floorplan, place, cts, grt, route, final)
 include flow/flow.mk
 
-# Hand-off views, built from the layout after the second ECO round
+# Hand-off views, built from the layout after the third ECO round
 ECO_FIRST = $(FLOW_WORK)/results/ihp-sg13g2/mpt/eco
-ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mpt/eco2
+ECO_SECOND = $(FLOW_WORK)/results/ihp-sg13g2/mpt/eco2
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mpt/eco3
 MPT_VIEW_DB = $(ECO_RESULTS)/6_final.odb
 MPT_VIEW_GDS = $(ECO_RESULTS)/6_final.gds
 include flow/views.mk
@@ -50,9 +51,9 @@ signoff: eco
 	echo "own checks, from build/own-checks.log:"; cat build/own-checks.log; \
 	exit $$status
 
-# ECO on the routed layout, in two rounds with sign-off's extracted parasitics
-# Each round reroutes the whole layout, so the second round repairs what the
-# first round's wires moved.
+# ECO on the routed layout, in three rounds with sign-off's extracted parasitics
+# Each round reroutes the layout, so each later round repairs what the wires
+# of the round before it moved.
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
@@ -64,12 +65,20 @@ $(ECO_FIRST)/6_final.odb $(ECO_FIRST)/6_final.gds &: $(FLOW_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	cp $(ECO_FIRST)/6_1_fill.sdc $(ECO_FIRST)/6_final.sdc
 
-$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(ECO_FIRST)/6_final.odb flow/eco.tcl
+$(ECO_SECOND)/6_final.odb $(ECO_SECOND)/6_final.gds &: $(ECO_FIRST)/6_final.odb flow/eco.tcl
 	signoff run $(CONFIG) --only parasitics -D base=$(FLOW_RESULTS) -D results=$(ECO_FIRST) --out build/signoff-eco2-input \
 	  || test -s build/signoff-eco2-input/parasitics/slow_1p08V_125C.spef
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco2 MPT_ECO_ROUND=2 \
-	  MPT_ECO_PARASITICS=build/signoff-eco2-input/parasitics MPT_ECO_RESULTS=$(ECO_RESULTS)
+	  MPT_ECO_PARASITICS=build/signoff-eco2-input/parasitics MPT_ECO_RESULTS=$(ECO_SECOND)
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
+	cp $(ECO_SECOND)/6_1_fill.sdc $(ECO_SECOND)/6_final.sdc
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(ECO_SECOND)/6_final.odb flow/eco.tcl
+	signoff run $(CONFIG) --only parasitics -D base=$(FLOW_RESULTS) -D results=$(ECO_SECOND) --out build/signoff-eco3-input \
+	  || test -s build/signoff-eco3-input/parasitics/slow_1p08V_125C.spef
+	$(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=eco3 MPT_ECO_ROUND=3 \
+	  MPT_ECO_PARASITICS=build/signoff-eco3-input/parasitics MPT_ECO_RESULTS=$(ECO_RESULTS)
+	$(ORFS) FLOW_VARIANT=eco3 do-6_report do-gds
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 
 clean:

@@ -66,7 +66,17 @@ est::set_parasitics_src placement
 
 # Repair slew, capacitance and fanout, then setup and hold
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(MPT_ECO_SETUP_MARGIN) -repair_tns 100
+
+# Leave input pins unswapped after the second round
+# In run 028 the second round's only move on the path into
+# u_weight_store.memory_data[44] was an input swap on its last gate, which
+# the ECO's timing counted as a gain. On sign-off's extraction of the routed
+# result that gate was 51 ps slower, and the path missed setup by 37 ps.
+set setup_moves {}
+if {$round >= 3} {
+  lappend setup_moves -skip_pin_swap
+}
+repair_timing -setup -setup_margin $::env(MPT_ECO_SETUP_MARGIN) -repair_tns 100 {*}$setup_moves
 
 # Keep the setup margin while repairing hold
 # Without it the hold repair of run 023's second round took setup at slow
