@@ -504,11 +504,18 @@ after each step.
 Detailed routing lays every net again, so the unchanged nets move too, and
 sign-off's extraction of the result differs from what the ECO timed. In
 run 016 setup fell from +0.30 to +0.17 ns and hold at fast from +0.08 to
--0.002 ns. The ECO therefore runs twice. The second round starts from
+-0.002 ns. The ECO therefore runs in rounds. The second round starts from
 sign-off's extraction of the first round's layout, skips the clock and
 reset steps, and repairs and routes again. On run 016's layout the second
 round inserted 6 buffers and 18 hold buffers, and sign-off then read
 +0.249 ns of setup and +0.099 ns of hold (run 019).
+
+A third round repeats the second on sign-off's extraction of the second
+round's layout, without input pin swaps in its setup repair. In run 028
+the second round judged one path fixed by swapping the inputs of its last
+gate, and sign-off then read that gate 51 ps slower and the path 37 ps
+short. In run 030 the third round upsized the path's driver instead, and
+sign-off read +0.339 ns of setup.
 
 Floorplan
 =========

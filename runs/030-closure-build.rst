@@ -1,0 +1,119 @@
+Closure build
+=============
+
+Run 030 is the first build to pass sign-off with every own check. It is
+``make signoff MPT_RUN=030 SIGNOFF_ARGS=--record`` on 8 threads in the
+checkout of run 029, a clean clone of commit ``e0625ce``, after pulling
+commit ``8206197``. That commit adds the ECO's third round and changes
+nothing that the stages before it read, so the outputs of the second round
+were marked up to date and make ran the third round, the sign-off run and
+the own checks. Run 029's layout after the second round is identical to
+run 028's (same netlist and DEF), so up to that point the build is a clean
+build (record ``runs/028-setup-miss-after-the-second-eco-round.rst``).
+
+Third ECO round
+---------------
+
+The round reads sign-off's extraction of the second round's layout::
+
+    mpt eco: before repair      worst slack max -0.04   worst slack min 0.09
+    [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 9 hold buffers.
+    mpt eco: after pin repair   worst slack max 0.34    worst slack min 0.12
+
+The round took 36 minutes with its extraction and GDS.
+
+Sign-off
+--------
+
+::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  drc          3 of 3 items passed, 3399 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mpt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The worst setup slack at slow is +0.339 ns, into
+``u_update.u_crossbar.g_band[1].read_row[6]``, and run 028's failing
+endpoint is no longer in the report's list of worst paths. The worst
+register clock pin slew at typical is 70.4 ps, on
+``u_update.u_lane[5].u_pipeline.product_entry[16]``.
+
+Every own check passed, and ``make signoff`` ended with exit status 0::
+
+    fourstate: PASS, no control output unknown in 400 cycles after reset
+    clock_insertion: insertion 2.532 ns (limit 2.7), skew 0.527 ns (limit 0.6)
+    scan_shift: PASS, 8 chains, 9966 flops
+    scan_broken_chain: PASS, the scan shift failed on chains 1, 3 and 5 and on no other
+    model-compare slow PASS: 6306 figures within the allowance under 3 conditions, limits met
+    model-compare typ PASS: 6306 figures within the allowance under 3 conditions, limits met
+    model-compare fast PASS: 6306 figures within the allowance under 3 conditions, limits met
+    model-compare-fails: all 5 planted faults were detected
+    handoff-fails: the missing antenna figure was detected
+    bank_collision: the same-row read was detected
+
+Figures
+-------
+
+Sign-off extraction, 5% OCV, TNS 0 everywhere (run 026 before, run 030
+after):
+
+=====================================  ==========  ==========
+figure                                 run 026     run 030
+=====================================  ==========  ==========
+clock insertion, slow (own check)      2.504 ns    2.532 ns
+clock skew, slow (own check)           0.472 ns    0.527 ns
+register clock pin slew, typical       297.02 ps   70.43 ps
+func setup, slow                       +0.325 ns   +0.339 ns
+func setup, typical                    +2.003 ns   +2.113 ns
+func setup, fast                       +2.878 ns   +2.905 ns
+func hold, slow                        +0.244 ns   +0.277 ns
+func hold, typical                     +0.161 ns   +0.196 ns
+func hold, fast                        +0.097 ns   +0.116 ns
+func recovery, slow                    +2.122 ns   +2.614 ns
+func removal, fast                     +0.226 ns   +0.226 ns
+shift hold, slow / typical / fast      +0.298 ns   +0.311 ns
+                                       +0.193 ns   +0.196 ns
+                                       +0.114 ns   +0.116 ns
+shift removal, slow / typical / fast   +0.455 ns   +0.455 ns
+                                       +0.254 ns   +0.254 ns
+                                       +0.148 ns   +0.148 ns
+mean clk arrival, slow                 2.123 ns    2.216 ns
+IR drop, worst rail (VSS)              2.259 mV    2.261 mV
+power on the workload                  124.09 mW   124.00 mW
+DRC, LVS                               0, clean    0, clean
+die area                               3,467,912   3,467,912 um2
+=====================================  ==========  ==========
+
+Figures that moved by more than 50 ps, with their causes:
+
+- Clock pin slew, -227 ps, because the tree step keeps the buffer of the
+  two registers of run 026's miss beside them (commit ``01eab94``).
+- Skew, +55 ps, and mean ``clk`` arrival at slow, +93 ps (typical
+  +60 ps), from the same change. The latest sink is a lane 0 product
+  register at 2.532 ns (run 026: a weight store register at 2.504 ns), and
+  the earliest is bank 0's port A clock at 2.005 ns (run 026: a scheduler
+  register at 2.032 ns). Why the mean rose was not traced further.
+- Func setup at typical, +111 ps, and shift setup at slow, +215 ps. The
+  worst paths of both start at input ports, whose slack grows with the
+  clock arrival at the capturing register.
+- Func recovery at slow, +491 ps. In run 026 the worst endpoint was a
+  weight store register, whose clock came early in that tree.
+
+Stage times
+-----------
+
+Run 028, a clean clone, with two builds sharing 15 cores until the ECO:
+synthesis 63 s, floorplan 34 s, placement 9.0 min (global placement
+4.4 min), clock tree 4.1 min, global route 9.0 min, detailed route
+32.8 min, final report 3.0 min, ECO round 1 26 min and round 2 36 min,
+each with its extraction and GDS. Run 030: ECO round 3 36 min and the
+sign-off run 57 min (DRC 3,399 s), beside the own checks and a third
+build.
+
+Not checked
+-----------
+
+Run 030 itself is not a clean clone of ``8206197``. Run 031, a clean
+clone of that commit with ``--release``, checks the reproduction.

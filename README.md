@@ -12,7 +12,7 @@ weight memory.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run 026 after the ECO (commit 82bd48e), drawn by `make
+Routed layout of run 030 after the ECO (commit 8206197), drawn by `make
 picture`: banks 0 to 2 in the north stack, banks 3 to 5 and the weight
 memory in the south stack, each with its capture registers packed in front
 of its pins. Registers are coloured by unit: lanes (blue), scheduler
@@ -21,28 +21,28 @@ chain (purple), host side (pink). Other cells are grey.
 
 ## Targets and results
 
-The design is not signed off. Run 026 is `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of commit 82bd48e on 8 threads (record
-`runs/026-weight-store-branch-full-build.rst`). Its sign-off run ended in SIGNOFF FAIL with
-27 checks passed and one failed, `clocks`: two registers have 297.02 ps of
-clock pin slew at typical against 150 ps. Run 027, a second clean clone of
-the same commit, gave the same figures. The figures below are from run 026.
-`runs/signoff.csv` is still run 024's, the last build whose sign-off run
-passed, and run 027 was within its tolerance.
+The design is signed off. Run 030 is `make signoff SIGNOFF_ARGS=--record`
+on 8 threads for commit 8206197 (record `runs/030-closure-build.rst`). Its
+sign-off run ended in SIGNOFF PASS with 28 checks passed, and every own
+check passed on the same build. Its stages up to the second ECO round
+come from a clean clone of commit e0625ce, whose flow inputs are the same,
+and it ran the third ECO round and everything after it. `runs/signoff.csv`
+holds its figures, and `signoff/pending` is empty. The figures below are
+from run 030.
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
-| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.325 ns at slow, TNS 0 | sign-off | met |
-| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.097 ns at fast, +0.161 ns at typical, +0.244 ns at slow | sign-off | met |
-| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | hold +0.114 ns at fast, removal +0.148 ns at fast | sign-off | met |
-| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.504 ns and 0.472 ns at slow | `make insertion` on sign-off's extraction | met |
-| clock pin slew | <= 150 ps at typical | 297.02 ps on 2 of 9,966 register clock pins | sign-off `clocks` | open |
+| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.339 ns at slow, TNS 0 | sign-off | met |
+| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.116 ns at fast, +0.196 ns at typical, +0.277 ns at slow | sign-off | met |
+| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | hold +0.116 ns at fast, removal +0.148 ns at fast | sign-off | met |
+| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.532 ns and 0.527 ns at slow | `make insertion` on sign-off's extraction | met |
+| clock pin slew | <= 150 ps at typical | 70.43 ps worst of 9,966 register clock pins | sign-off `clocks` | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical` | met |
 | snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench goals | met |
 | error pass-through | <= 3 cycles | 2 cycles | bench goals | met |
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench goals | met |
 | 16-bin evaluation | < 1,600 cycles | 1,037 cycles at full load | bench goals | met |
-| static IR drop | <= 3% per rail | 0.19% (2.26 mV) worst, fed at the TopMetal1 pins, at 124.1 mW | sign-off `ir` | met inside the block |
+| static IR drop | <= 3% per rail | 0.19% (2.26 mV) worst, fed at the TopMetal1 pins, at 124.0 mW | sign-off `ir` | met inside the block |
 | timing models | within 3% or 50 ps of the netlist | 6,306 figures a corner within their allowance at slow, typical and fast, under three port conditions (sharp and light, slow and heavy, the expected drivers and loads), pin limits met; the check arcs are measured on the same netlist (integration notes) | `make model-compare` | met |
 | outline | 1.3 tall to 1 wide, 52% at the start | 1,615.20 x 2,097.90 um core, 52.0% at the start; die 3,467,912 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | met |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check | met |
@@ -55,34 +55,28 @@ passed, and run 027 was within its tolerance.
 
 ## Status
 
-Closed in run 026: clock insertion and skew, 2.504 ns and 0.472 ns (run
-024: 2.775 ns and 0.558 ns), after the tree step stopped leaving the weight
-store's leaf beside its driver, 740 um from the clock gates it drives
-(record `runs/025-weight-store-branch.rst`). Still met: setup with 0.325 ns
-at slow, hold at every corner in both modes, resets, electrical limits,
-the die goal, the RTL comparison, DRC and LVS, and every own check, in
-both run 026 and run 027.
+Closed in run 030: clock pin slew (70.43 ps, run 026: 297.02 ps), after
+the tree step kept buffers that drive registers beside them, and a setup
+miss of 37 ps that run 028's second ECO round left on one path into the
+weight store, after the ECO gained a third round (records
+`runs/028-setup-miss-after-the-second-eco-round.rst` and
+`runs/030-closure-build.rst`). Every other target stayed met.
 
 Open:
 
-- Clock pin slew at typical, 297.02 ps on two registers in run 026,
-  listed in `signoff/pending`. The same tree step change that closed the
-  insertion moved their buffer 570 um away from them. Commit 01eab94
-  keeps such buffers beside their registers. Routed on run 025's
-  placement without the ECO, its worst register clock pin slew is 72.8 ps
-  at typical and its latest sink 94 ps later than run 026's (flow's own
-  extraction); it has not been through a full build.
-- Release 1.0 waits for a build that passes sign-off with every own check.
+- The reproduction of run 030 by a clean clone of commit 8206197 (run 031)
+  had not ended when this was written.
 
-Figures that moved by more than 50 ps from run 024: the insertion
-(-271 ps), skew (-86 ps), clock pin slew (+190 ps) and func setup at
-typical (-116 ps), for the causes in run 026's record.
+Figures that moved by more than 50 ps from run 026: clock pin slew
+(-227 ps), skew (+55 ps), mean `clk` arrival at slow (+93 ps), func setup
+at typical (+111 ps), shift setup at slow (+215 ps) and func recovery at
+slow (+491 ps), for the causes in run 030's record.
 
 Weaknesses that no check catches: the Liberty check arcs are measured on the
 same netlist and SPEF that the model comparison uses, so that comparison is
 not independent for setup and hold; one mutant survives (`served[4]`),
 which by the plan's pair schedule no test at the ports can catch
-(verification notes, Mutants). The integration notes carry run 026's
+(verification notes, Mutants). The integration notes carry run 030's
 figures.
 
 Not covered by a check: glitch power, density fill (the DRC run leaves
@@ -123,7 +117,7 @@ version 12, whose kit models leave nets undriven), and NumPy in
 | `make bench` | all testbench runs on the RTL |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | the flow to the routed layout and GDS |
-| `make eco` | the ECO on the routed layout in two rounds, each on sign-off's extraction of the layout before it |
+| `make eco` | the ECO on the routed layout in three rounds, each on sign-off's extraction of the layout before it |
 | `make signoff` | the flow, the ECO, every own check and the full `signoff` run, from a clean checkout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the build) |
 | `make views` | LEF, GDS, netlist, Liberty and SPEF at three corners, and SDC of both modes, in `build/views` |
 | `make model-compare` | the Liberty models against the routed netlist at every corner (`make model-compare-fails` shows a planted arc error is found) |
