@@ -108,14 +108,14 @@ attribute            pins                  value
 ===================  ====================  ================================================
 
 The slews are measured in OpenSTA on a netlist of bare ports, where the load
-is lumped as your timer sees it. The models of run 026 have these ranges:
+is lumped as your timer sees it. The models of run 030 have these ranges:
 
 ======  =========================  ==================  ==================  ==========================
 corner  ``max_transition`` (ns)    ``clk`` (ns)        ``pclk`` (ns)       ``max_capacitance`` (pF)
 ======  =========================  ==================  ==================  ==========================
-slow    0.0466 to 0.0717           0.0853              0.0985              0.0109 to 0.1055
-typ     0.0293 to 0.0453           0.0554              0.0631              0.0108 to 0.0953
-fast    0.0196 to 0.0297           0.0371              0.0414              0.0107 to 0.0851
+slow    0.0466 to 0.0695           0.0853              0.0985              0.0109 to 0.1055
+typ     0.0293 to 0.0441           0.0554              0.0630              0.0108 to 0.0953
+fast    0.0196 to 0.0289           0.0371              0.0414              0.0107 to 0.0851
 ======  =========================  ==================  ==================  ==========================
 
 A chip that keeps to the limits keeps every port within the conditions the
@@ -125,11 +125,12 @@ the model.
 
 The flow places an ``sg13g2_buf_2`` beside the pin of every input other
 than ``clk`` and ``pclk`` whose loads lie more than 40 um from it, so the
-block's wire on an input pin stays short. In run 026 every ``err_in_data``
-pin carries 2.8 to 4.4 fF (typical corner) and ``err_out_ready`` 4.3 fF.
-Both are within the 10 fF that the facing instance's outputs are signed off
-to drive. The chain stays within the block's signed-off port conditions as
-long as the channel wire between two instances adds no more than 5.6 fF.
+block's wire on an input pin stays short. In run 030 every ``err_in_data``
+pin carries 2.4 to 7.3 fF (typical corner, 7.3 fF on ``err_in_data[44]``)
+and ``err_out_ready`` 4.3 fF. Both are within the 10 fF that the facing
+instance's outputs are signed off to drive. The chain stays within the
+block's signed-off port conditions as long as the channel wire between two
+instances adds no more than 2.7 fF, about 15 um of Metal3.
 
 Model comparison
 ----------------
@@ -163,28 +164,28 @@ two neighbours comes out of the time left for the channel wire between
 them.
 
 The table gives the clock arrival at the register clock pins of ``clk``,
-from the ``clk`` pin, in run 026 after its ECO, on sign-off's extraction.
-The mean is sign-off's ``clock_arrival_clk`` figure of that run, and the
-earliest and latest pins come from the same timing run. The figures hold
-no on-chip variation.
+from the ``clk`` pin, in run 030 after its ECO, on sign-off's extraction.
+The mean is sign-off's ``clock_arrival_clk`` figure of that run. The
+earliest and latest pins come from an OpenSTA session on the same layout
+and extraction, which gave the same mean. The figures hold no on-chip
+variation.
 
 ========  =========  =============  ===========  ===========
 corner    mean (ns)  earliest (ns)  latest (ns)  spread (ns)
 ========  =========  =============  ===========  ===========
-slow      2.12       1.94           2.39         0.45
-typical   1.41       1.28           1.64         0.36
-fast      0.99       0.89           1.19         0.30
+slow      2.22       1.91           2.41         0.50
+typical   1.47       1.28           1.65         0.38
+fast      1.04       0.90           1.21         0.31
 ========  =========  =============  ===========  ===========
 
 ``make insertion`` applies the 5% late derate of the constraints and also
-counts the memory clock pins. On the same layout it reads 2.504 ns at the
-latest pin and 0.472 ns of spread at the slow corner, within the
+counts the memory clock pins. On the same layout it reads 2.532 ns at the
+latest pin and 0.527 ns of spread at the slow corner, within the
 specification's 2.7 ns and 0.6 ns. The mean arrival of ``pclk`` is 0.47 ns
 at slow, 0.30 ns at typical and 0.21 ns at fast.
 
-Run 026 is the latest full build, a ``make signoff`` from a clean checkout.
-It is not signed off: two registers miss the clock pin slew limit at
-typical, which the README lists as open.
+Run 030 is the build that passed sign-off, and release 1.0 is made from
+it.
 
 Resets
 ------
@@ -309,7 +310,7 @@ Power
 ``VDD`` and ``VSS`` leave the block on vertical TopMetal1 straps, which are
 its supply pins. Each strap is 2.2 um wide and runs the height of the core.
 The two nets alternate 37.8 um apart, so each repeats every 75.6 um, and the
-LEF of run 026 has 22 ``VSS`` straps, the first centred 23.68 um from the
+LEF of run 030 has 22 ``VSS`` straps, the first centred 23.68 um from the
 west edge, and 21 ``VDD`` straps, the first at 61.48 um. Inside the block
 the straps reach the Metal1 rails of the cells, and the Metal4 supply pins
 of the memories through horizontal Metal5 straps.
@@ -318,7 +319,7 @@ Run your TopMetal2 straps horizontally across the instance and drop TopVia2
 vias wherever one crosses a strap of its own net. The block has no
 TopMetal2 shape.
 
-Sign-off of run 026 measured a static IR drop of 0.13% on ``VDD`` (1.57 mV)
+Sign-off of run 030 measured a static IR drop of 0.12% on ``VDD`` (1.48 mV)
 and 0.19% on ``VSS`` (2.26 mV) at the typical corner (1.2 V), with the
 124 mW of the bench's workload and without glitch power. The sign-off
 configuration names no feed points, so each net was fed along the whole
@@ -332,35 +333,35 @@ and i is about 2.4 uA per um. That is 0.25 mV (0.02%) at P = 300 um and
 2.8 mV (0.23%) at P = 1,000 um.
 
 The specification allows 3% of static drop per rail, and the drops of the
-chip and the block add. Of that, the block takes 0.13% on ``VDD`` and
-0.19% on ``VSS``, which leaves 2.87% and 2.81% to the chip, from its supply to
+chip and the block add. Of that, the block takes 0.12% on ``VDD`` and
+0.19% on ``VSS``, which leaves 2.88% and 2.81% to the chip, from its supply to
 the TopMetal1 straps, including the TopMetal1 between your vias. The
 block's own sign-off holds it to the whole 3%, so budget with the measured
 figures and not with that limit.
 
-On the bench's sustained workload the block draws 124.1 mW at the typical
-corner (sign-off of run 026): 94.4 mW internal, 29.7 mW switching and
+On the bench's sustained workload the block draws 124.0 mW at the typical
+corner (sign-off of run 030): 94.5 mW internal, 29.5 mW switching and
 0.02 mW leakage, with 34.4 mW in the clock network and 35.9 mW in the
 memories. Sign-off computes power at the typical corner only, from a
 simulation without cell delays, so glitch power is not included.
 
 Leakage at each corner was computed with OpenSTA's ``report_power`` on the
-layout of run 026 after the ECO, in the session that writes that corner's
+layout of run 030 after the ECO, in the session that writes that corner's
 model, with its libraries and the default signal probability of 0.5, so
 state-dependent leakage is averaged. The models carry these figures.
 
 ======  =============  ==============================================
 corner  leakage (uW)   note
 ======  =============  ==============================================
-slow    100.7          1.08 V, 125 C
-typ     22.0           sign-off of run 026 gave 21.8 with the workload
+slow    100.6          1.08 V, 125 C
+typ     22.0           sign-off of run 030 gave 21.8 with the workload
 fast    49.2           cells at -40 C, memories at -55 C
 ======  =============  ==============================================
 
 Placement and chip-level work
 =============================
 
-The outline is 1,635.36 by 2,120.58 um in the LEF of run 026. The LEF
+The outline is 1,635.36 by 2,120.58 um in the LEF of run 030. The LEF
 obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so your
 routing can cross the instance only on TopMetal2. The bus pins are on
 Metal3 on the west and east edges, within the height of the central band.
@@ -381,12 +382,12 @@ These are left to the chip:
   without density fill, and the block's DRC run left the density rules out.
   Fill the instance with the rest of the chip and check density there. The
   SPEF and the Liberty models hold no fill capacitance.
-* Antennas at the boundary. The block's antenna check (sign-off of run 026)
+* Antennas at the boundary. The block's antenna check (sign-off of run 030)
   covers only the wires inside the outline. A net that crosses the outline
   is checked at the chip, where your wire joins the block's. Every signal
   pin of the LEF carries what its net reaches inside the block, as
   ``ANTENNAGATEAREA`` on inputs and ``ANTENNADIFFAREA`` on outputs, summed
-  from the LEF figures of the cells and SRAM pins on that net. In run 026 no
+  from the LEF figures of the cells and SRAM pins on that net. In run 030 no
   antenna diode sits on a port net, and ``apb_pwdata[24]`` to
   ``apb_pwdata[31]`` reach no gate and carry a gate area of 0. ``make
   handoff`` fails when a signal pin has no figure.
@@ -424,59 +425,59 @@ one-period maximum delay between the clocks, and its hold against ``pclk``
 is not checked. ``test_mode`` is held for the whole test and has no figure.
 
 The hold of ``scan_in[0]`` to ``scan_in[6]`` is positive because the core
-clock reaches the registers about 2.1 ns after the ``clk`` pin at the slow
-corner. In run 026, ``rst_n`` needs 2.6 ns of recovery at the slow corner,
+clock reaches the registers about 2.2 ns after the ``clk`` pin at the slow
+corner. In run 030, ``rst_n`` needs 2.3 ns of recovery at the slow corner,
 because the bypassed reset reaches the core registers through the
 test-mode multiplexer and the ``sg13g2_buf_16`` that drives the reset
-distribution. ``scan_en`` needs 15.5 ns of setup at the slow corner because
+distribution. ``scan_en`` needs 14.5 ns of setup at the slow corner because
 it reaches the scan multiplexer of every register. All of these fit in the
 40 ns shift period.
 
 ``make shift-timing`` writes the table from the routed block, one OpenROAD
 session a corner, with the views' SPEF and ``mpt_shift.sdc``. The figures
-below are from run 026 after its ECO, the latest full build.
+below are from run 030 after its ECO, the build that passed sign-off.
 
-.. Generated by make shift-timing MPT_RUN=026, from run 026. Do not edit by hand.
+.. Generated by make shift-timing MPT_RUN=030, from run 030. Do not edit by hand.
 
 ================  =====  ====================  =======  =======  =======
 pin               clock  figure                   slow  typical     fast
 ================  =====  ====================  =======  =======  =======
-``scan_in[0]``    clk    setup                  -0.948   -0.680   -0.517
-``scan_in[0]``    clk    hold                    1.345    0.933    0.691
-``scan_out[0]``   clk    clock to output, max    3.928    2.463    1.621
-``scan_out[0]``   clk    clock to output, min    3.400    2.122    1.410
-``scan_in[1]``    clk    setup                  -0.461   -0.378   -0.292
-``scan_in[1]``    clk    hold                    0.908    0.649    0.483
-``scan_out[1]``   clk    clock to output, max    3.662    2.324    1.561
-``scan_out[1]``   clk    clock to output, min    3.122    1.975    1.343
-``scan_in[2]``    clk    setup                  -1.055   -0.743   -0.540
-``scan_in[2]``    clk    hold                    1.501    1.008    0.721
-``scan_out[2]``   clk    clock to output, max    4.626    2.927    1.942
-``scan_out[2]``   clk    clock to output, min    3.957    2.490    1.670
-``scan_in[3]``    clk    setup                  -0.359   -0.341   -0.289
-``scan_in[3]``    clk    hold                    0.809    0.617    0.484
-``scan_out[3]``   clk    clock to output, max    4.009    2.580    1.770
-``scan_out[3]``   clk    clock to output, min    3.504    2.257    1.556
-``scan_in[4]``    clk    setup                  -0.880   -0.635   -0.475
-``scan_in[4]``    clk    hold                    1.326    0.906    0.662
-``scan_out[4]``   clk    clock to output, max    4.189    2.673    1.807
-``scan_out[4]``   clk    clock to output, min    3.650    2.323    1.579
-``scan_in[5]``    clk    setup                  -1.005   -0.720   -0.532
-``scan_in[5]``    clk    hold                    1.453    0.992    0.715
-``scan_out[5]``   clk    clock to output, max    3.708    2.397    1.652
-``scan_out[5]``   clk    clock to output, min    3.256    2.105    1.456
-``scan_in[6]``    clk    setup                  -0.951   -0.694   -0.519
-``scan_in[6]``    clk    hold                    1.361    0.938    0.690
-``scan_out[6]``   clk    clock to output, max    3.754    2.482    1.749
-``scan_out[6]``   clk    clock to output, min    3.338    2.213    1.558
-``scan_in[7]``    pclk   setup                   0.704    0.421    0.271
-``scan_in[7]``    pclk   hold                   -0.414   -0.253   -0.159
-``scan_out[7]``   pclk   clock to output, max    2.037    1.267    0.842
-``scan_out[7]``   pclk   clock to output, min    1.729    1.073    0.719
-``rst_n``         clk    recovery                2.644    1.425    0.759
-``rst_n``         clk    removal                 0.829    0.673    0.542
-``presetn``       pclk   recovery                2.072    1.260    0.795
+``scan_in[0]``    clk    setup                  -0.948   -0.680   -0.518
+``scan_in[0]``    clk    hold                    1.345    0.934    0.691
+``scan_out[0]``   clk    clock to output, max    3.979    2.504    1.658
+``scan_out[0]``   clk    clock to output, min    3.468    2.175    1.451
+``scan_in[1]``    clk    setup                  -0.611   -0.470   -0.351
+``scan_in[1]``    clk    hold                    1.075    0.752    0.550
+``scan_out[1]``   clk    clock to output, max    3.911    2.481    1.668
+``scan_out[1]``   clk    clock to output, min    3.331    2.111    1.436
+``scan_in[2]``    clk    setup                  -1.087   -0.764   -0.555
+``scan_in[2]``    clk    hold                    1.540    1.037    0.740
+``scan_out[2]``   clk    clock to output, max    4.548    2.882    1.921
+``scan_out[2]``   clk    clock to output, min    3.932    2.480    1.671
+``scan_in[3]``    clk    setup                  -1.108   -0.809   -0.607
+``scan_in[3]``    clk    hold                    1.539    1.068    0.786
+``scan_out[3]``   clk    clock to output, max    4.065    2.617    1.795
+``scan_out[3]``   clk    clock to output, min    3.553    2.287    1.577
+``scan_in[4]``    clk    setup                  -1.052   -0.747   -0.552
+``scan_in[4]``    clk    hold                    1.509    1.027    0.747
+``scan_out[4]``   clk    clock to output, max    4.355    2.767    1.866
+``scan_out[4]``   clk    clock to output, min    3.799    2.407    1.634
+``scan_in[5]``    clk    setup                  -1.028   -0.718   -0.532
+``scan_in[5]``    clk    hold                    1.515    1.017    0.732
+``scan_out[5]``   clk    clock to output, max    3.751    2.418    1.657
+``scan_out[5]``   clk    clock to output, min    3.294    2.123    1.460
+``scan_in[6]``    clk    setup                  -0.988   -0.718   -0.537
+``scan_in[6]``    clk    hold                    1.404    0.966    0.708
+``scan_out[6]``   clk    clock to output, max    3.833    2.536    1.788
+``scan_out[6]``   clk    clock to output, min    3.405    2.259    1.592
+``scan_in[7]``    pclk   setup                   0.696    0.421    0.275
+``scan_in[7]``    pclk   hold                   -0.409   -0.256   -0.164
+``scan_out[7]``   pclk   clock to output, max    2.166    1.342    0.882
+``scan_out[7]``   pclk   clock to output, min    1.832    1.130    0.750
+``rst_n``         clk    recovery                2.331    1.222    0.690
+``rst_n``         clk    removal                 1.226    0.887    0.681
+``presetn``       pclk   recovery                2.087    1.267    0.799
 ``presetn``       pclk   removal                -0.121   -0.052   -0.019
-``scan_en``       clk    setup                  15.501    8.821    4.980
-``scan_en``       clk    hold                    0.592    0.637    0.591
+``scan_en``       clk    setup                  14.454    8.222    4.624
+``scan_en``       clk    hold                    0.512    0.602    0.580
 ================  =====  ====================  =======  =======  =======

@@ -416,31 +416,32 @@ model and its flat figures, and passes only when each of them is reported:
 Results
 -------
 
-On the layout of run 018 after the ECO, all 6,306 figures of each corner
+On the layout of run 030 after the ECO, all 6,306 figures of each corner
 agreed (2,102 under each condition), no port-to-port path was found on
 either side, every pin met its limit, and all five planted faults were
-reported. The views and the comparison took 43 minutes with 4 threads,
-beside the sign-off run. The worst figure of each arc class:
+reported. In run 018 the views and the comparison took 43 minutes with 4
+threads, beside the sign-off run. The worst figure of each arc class in
+run 030:
 
 ======  ==============================  =========================  ============  =========  ==========
 corner  arc class                       figure                     condition     diff (ps)  allow (ps)
 ======  ==============================  =========================  ============  =========  ==========
-slow    setup                           ``scan_in[5]`` rise        sharp_light   -1         50
-slow    hold                            ``scan_in[5]`` rise        sharp_light   +1         50
-slow    clock to output, latest         ``err_out_data[29]`` rise  slow_heavy    -29        134
-slow    clock to output, earliest       ``err_out_data[29]`` rise  slow_heavy    -27        121
+slow    setup                           ``scan_in[7]`` fall        expected      +2         50
+slow    hold                            ``scan_in[7]`` fall        expected      -2         50
+slow    clock to output, latest         ``err_out_data[29]`` rise  slow_heavy    -30        125
+slow    clock to output, earliest       ``err_out_data[29]`` rise  slow_heavy    -27        113
 typ     setup                           ``err_out_ready`` fall     slow_heavy    -1         50
 typ     hold                            ``err_out_ready`` fall     slow_heavy    +1         50
-typ     clock to output, latest         ``err_out_data[29]`` rise  slow_heavy    -28        87
-typ     clock to output, earliest       ``err_out_data[29]`` rise  slow_heavy    -25        78
-fast    setup                           ``scan_in[2]`` fall        slow_heavy    +1         50
-fast    hold                            ``scan_in[2]`` fall        slow_heavy    -1         50
-fast    clock to output, latest         ``err_out_data[29]`` rise  slow_heavy    -24        58
-fast    clock to output, earliest       ``err_out_data[29]`` rise  slow_heavy    -22        53
+typ     clock to output, latest         ``err_out_data[29]`` rise  slow_heavy    -28        81
+typ     clock to output, earliest       ``err_out_data[29]`` rise  slow_heavy    -25        74
+fast    setup                           ``err_in_data[44]`` fall   slow_heavy    -1         50
+fast    hold                            ``err_in_data[44]`` fall   slow_heavy    +1         50
+fast    clock to output, latest         ``err_out_data[29]`` rise  slow_heavy    -24        55
+fast    clock to output, earliest       ``err_out_data[29]`` rise  slow_heavy    -22        50
 ======  ==============================  =========================  ============  =========  ==========
 
 With the inputs buffered at their pins, the check figures agree within
-1 ps. ``err_out_data[29]`` has a long wire inside the block (63 fF at the
+2 ps. ``err_out_data[29]`` has a long wire inside the block (56 fF at the
 typical corner), which the model lumps into the pin's capacitance.
 
 The models of the previous scheme had one scalar value per check arc. Run
