@@ -21,13 +21,22 @@ The sign-off run ended in SIGNOFF PASS with 28 checks passed, every own
 check passed, and ``runs/signoff.csv`` holds its figures (record
 ``runs/030-closure-build.rst``).
 
-``signoff run signoff/mpt.toml --release`` on run 030's layout, from
-commit ``7700661``, which holds run 030's record, ended in
-@@RELEASE_VERDICT@@
+``signoff run signoff/mpt.toml --release`` on run 030's layout ended in
+SIGNOFF PASS twice. The first run, in run 030's checkout at commit
+``7700661``, which holds run 030's record, passed 29 checks, its ``record``
+check among them (20 of 20 figures within the record's tolerance). Its
+``lock`` check did not apply, because that checkout lies where the tool
+finds no lock of the limits. The second run, from the project's working
+checkout at commit ``2f40326`` on the same layout, passed 30 checks, with
+``lock`` (2 of 2 items) and ``record`` (20 of 20) among them.
 
-@@REPRO@@
+Run 031 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+commit ``8206197`` on 8 threads. Its layouts after the first and second ECO
+rounds are identical to run 028's (same netlist and DEF). Its third round
+and sign-off run had not ended when this release was made, so a single
+clean clone has not yet been shown to reproduce the release figures.
 
-The tag ``v1.0`` is on the commit that adds these notes. The commits after
+The tag ``v1.0`` names the commit that completes these notes. The commits after
 ``8206197`` change only records and documents, so a build of the tag reads
 the same inputs as run 030. To rebuild the release, clone the tag and run
 ``make signoff``. The flow runs on 8 threads, and a build reproduces the
@@ -72,26 +81,26 @@ Figures
 All figures are from run 030 after its ECO, on sign-off's
 extraction, unless the table says otherwise.
 
-=====================================  ==========================  =============================
-figure                                 specification               release 1.0 (run 030)
-=====================================  ==========================  =============================
-setup, mode ``func``, slow             slack >= 0, 5% OCV          +0.339 ns, TNS 0
-setup, mode ``func``, typical / fast   slack >= 0                  +2.113 ns / +2.905 ns
-hold, mode ``func``, slow / typ / fast slack >= 0                  +0.277 / +0.196 / +0.116 ns
-hold, mode ``shift``, fast             slack >= 0                  +0.116 ns
-removal, mode ``shift``, fast          slack >= 0                  +0.148 ns
-clock insertion and skew, slow         <= 2.7 ns, <= 0.6 ns        2.532 ns, 0.527 ns
-register clock pin slew, typical       <= 150 ps                   70.43 ps
-static IR drop                         <= 3% per rail              0.19% (VSS), 0.12% (VDD)
-power on the bench's workload          none                        124.0 mW at typical
-die                                    <= 3,470,000 um2            1,635.36 x 2,120.58 um,
-                                                                   3,467,912 um2
-logic cells                            about 32,000 (estimate)     64,656
-DRC, LVS, antennas                     no violation                0, clean, 0 nets
-model against netlist                  3% or 50 ps                 6,306 figures a corner agree
-16-bin evaluation at full load         < 1,600 cycles              1,037 cycles
-snapshot and error pass-through        <= 3 cycles, identical      2 cycles
-=====================================  ==========================  =============================
+========================================  ==========================  =============================
+figure                                    specification               release 1.0 (run 030)
+========================================  ==========================  =============================
+setup, mode ``func``, slow                slack >= 0, 5% OCV          +0.339 ns, TNS 0
+setup, mode ``func``, typical / fast      slack >= 0                  +2.113 ns / +2.905 ns
+hold, mode ``func``, slow / typ / fast    slack >= 0                  +0.277 / +0.196 / +0.116 ns
+hold, mode ``shift``, fast                slack >= 0                  +0.116 ns
+removal, mode ``shift``, fast             slack >= 0                  +0.148 ns
+clock insertion and skew, slow            <= 2.7 ns, <= 0.6 ns        2.532 ns, 0.527 ns
+register clock pin slew, typical          <= 150 ps                   70.43 ps
+static IR drop                            <= 3% per rail              0.19% (VSS), 0.12% (VDD)
+power on the bench's workload             none                        124.0 mW at typical
+die                                       <= 3,470,000 um2            1,635.36 x 2,120.58 um,
+                                                                      3,467,912 um2
+logic cells                               about 32,000 (estimate)     64,656
+DRC, LVS, antennas                        no violation                0, clean, 0 nets
+model against netlist                     3% or 50 ps                 6,306 figures a corner agree
+16-bin evaluation at full load            < 1,600 cycles              1,037 cycles
+snapshot and error pass-through           <= 3 cycles, identical      2 cycles
+========================================  ==========================  =============================
 
 The worst model comparison figure of each arc class is given in the
 verification notes (*lammergeier-MPT verification*, Model comparison).

@@ -112,8 +112,36 @@ each with its extraction and GDS. Run 030: ECO round 3 36 min and the
 sign-off run 57 min (DRC 3,399 s), beside the own checks and a third
 build.
 
+Release runs
+------------
+
+``signoff run signoff/mpt.toml --release`` on run 030's layout ended in
+SIGNOFF PASS twice::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mpt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS mpt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The first ran in run 030's checkout at commit ``7700661``, where the tool
+finds no lock of the limits, and the second in the project's working
+checkout at commit ``2f40326``, where it compared the lock. Both compared
+the figures with run 030's ``runs/signoff.csv``.
+
+Reproduction
+------------
+
+Run 031 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+commit ``8206197`` on 8 threads, started beside run 030. Its layouts after
+the first and second ECO rounds are identical to runs 028 and 029 (same
+netlist and DEF). Its third round and sign-off run had not ended when this
+record was written.
+
 Not checked
 -----------
 
-Run 030 itself is not a clean clone of ``8206197``. Run 031, a clean
-clone of that commit with ``--release``, checks the reproduction.
+Run 030 is not itself a clean clone of ``8206197``: its stages before the
+third ECO round were built at ``e0625ce``. That one clean clone of
+``8206197`` reproduces run 030's final layout and sign-off figures is
+therefore not yet shown. Run 031 shows it up to the end of the second
+round.

@@ -21,14 +21,17 @@ chain (purple), host side (pink). Other cells are grey.
 
 ## Targets and results
 
-The design is signed off. Run 030 is `make signoff SIGNOFF_ARGS=--record`
-on 8 threads for commit 8206197 (record `runs/030-closure-build.rst`). Its
+The design is signed off and released as 1.0 (tag `v1.0`, release notes
+in `doc/release-1.0.rst`). Run 030 is `make signoff SIGNOFF_ARGS=--record`
+on 8 threads at commit 8206197 (record `runs/030-closure-build.rst`). Its
 sign-off run ended in SIGNOFF PASS with 28 checks passed, and every own
 check passed on the same build. Its stages up to the second ECO round
-come from a clean clone of commit e0625ce, whose flow inputs are the same,
-and it ran the third ECO round and everything after it. `runs/signoff.csv`
-holds its figures, and `signoff/pending` is empty. The figures below are
-from run 030.
+come from a clean clone of commit e0625ce, since they read nothing that
+8206197 changed, and it ran the third ECO round and everything after it.
+`runs/signoff.csv` holds its figures, and `signoff/pending` is empty. Two
+`signoff run --release` runs on run 030's layout ended in SIGNOFF PASS,
+the second with the lock compared (30 checks passed). The figures below
+are from run 030.
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
@@ -64,8 +67,11 @@ weight store, after the ECO gained a third round (records
 
 Open:
 
-- The reproduction of run 030 by a clean clone of commit 8206197 (run 031)
-  had not ended when this was written.
+- Reproduction by one clean clone. Run 031, a clean clone of commit
+  8206197, gave layouts identical to run 028's after the first and second
+  ECO rounds. Its third round and sign-off run had not ended when this was
+  written, so a single clean clone has not yet been shown to reproduce run
+  030's figures.
 
 Figures that moved by more than 50 ps from run 026: clock pin slew
 (-227 ps), skew (+55 ps), mean `clk` arrival at slow (+93 ps), func setup
