@@ -30,20 +30,24 @@ finds no lock of the limits. The second run, from the project's working
 checkout at commit ``2f40326`` on the same layout, passed 30 checks, with
 ``lock`` (2 of 2 items) and ``record`` (20 of 20) among them.
 
-Run 031 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
-commit ``8206197`` on 8 threads. Its layouts after the first and second ECO
-rounds are identical to run 028's (same netlist and DEF). Its third round
-and sign-off run had not ended when this release was made, so a single
-clean clone has not yet been shown to reproduce the release figures.
+Runs 032 and 033 are ``make signoff`` from two clean clones of the tag, run
+side by side on 8 threads each after the tag was made. Both ended in SIGNOFF
+PASS with 29 checks passed, ``record`` (20 of 20) among them, and every own
+check passed. Their ``lock`` check did not apply, because the tool finds no
+lock of the limits beside those clones. Their layouts have the same netlist
+and DEF as run 030's build after every stage, sign-off's figures equal run
+030's except the RTL simulation time, and so do the hand-off LEF, netlist,
+Liberty models, constraints, scan chain definition and pin order. The GDS
+and SPEF differ only in their time stamps. A single clean clone of the tag
+therefore reproduces the release.
 
 The tag ``v1.0`` names the commit that completes these notes. The commits after
 ``8206197`` change only records and documents, so a build of the tag reads
 the same inputs as run 030. To rebuild the release, clone the tag and run
 ``make signoff``. The flow runs on 8 threads, and a build reproduces the
-figures only at that count. Run 028 reached the end of the second ECO round
-in just over two hours on a 15-core machine shared with a second build,
-and a third round, the sign-off run and the own checks take about 1.5
-hours more. The README lists the tools it needs.
+figures only at that count. Run 032 took 3 hours 40 minutes from the clean
+clone to the end of the own checks on a 15-core machine shared with a
+second build. The README lists the tools it needs.
 
 What is in it
 =============

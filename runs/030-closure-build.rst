@@ -134,14 +134,60 @@ Reproduction
 Run 031 is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
 commit ``8206197`` on 8 threads, started beside run 030. Its layouts after
 the first and second ECO rounds are identical to runs 028 and 029 (same
-netlist and DEF). Its third round and sign-off run had not ended when this
-record was written.
+netlist and DEF). It was stopped in the third round.
+
+Runs 032 and 033 are ``make signoff`` from two clean clones of the release
+commit ``7990509`` (tag ``v1.0``), side by side on 8 threads each. Both
+ended with exit status 0 after 219.6 and 219.2 min::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mpt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every own check passed in both. Their routed layouts before the ECO and
+after each of its three rounds have the same netlist and DEF (md5) as the
+layouts of runs 028, 029 and 030 at the same stage. All 99 figures of
+sign-off's report equal run 030's except the RTL simulation time (6.63 and
+5.36 s against 6.79 s). The hand-off LEF, netlist, Liberty models,
+constraints, scan chain definition and pin order equal run 030's byte for
+byte. The GDS differs only in the time stamps of its library and structure
+headers (2,016 bytes), each SPEF only in its ``*DATE`` line. Run 032's
+hand-off manifest names commit ``7990509`` with a clean checkout, where
+run 030's named one uncommitted change in its checkout. The insertion
+check read 2.532 ns and 0.527 ns, and the model comparison passed 6,306
+figures a corner at each corner, as in run 030. So one clean clone of the
+release reproduces run 030's layout and figures, and no figure moved.
+
+Stage times of run 032, with run 033 beside it on 15 cores: synthesis
+2.3 min, floorplan 1.8 min, placement 15.6 min, clock tree 6.0 min, global
+route 10.7 min, detailed route 41.3 min, fill and final report 4.8 min,
+ECO rounds of 29, 36 and 24 min, each with its extraction and GDS, the
+sign-off run 38 min (DRC 2,330 s) and the own checks 7 min.
+
+Stricter antenna reading
+------------------------
+
+The kit's antenna deck counts a gate as protected by its driver's
+diffusion even where only a higher metal joins the two, although the gate
+is charged by the lower wire while that layer is etched. The sign-off
+command's notes on this kit say that its own antenna check does not see
+such nets either. Run 030's GDS was read once more with a copy of the
+kit's deck that counts a diffusion only on the layers that already join
+it, generated at run time and run in KLayout on 2 threads (25 min, 3.6
+GB). It reports one net above the ratio of 200, and nothing in any other
+rule::
+
+    Ant.b_Metal3 to Ant.b_TopMetal2   2 gate shapes, ratio 200.67
+    every other rule                  0
+
+The net is ``port_buffered32263``, from ``port_buffer32264`` to the
+``sg13g2_buf_1`` ``input11024``. A ratio of 200.67 lies within the margin up
+to 220 that the sign-off command's notes on this kit allow for this reading,
+so the net is left as it is. The reading is a probe, not part of ``make
+signoff``.
 
 Not checked
 -----------
 
-Run 030 is not itself a clean clone of ``8206197``: its stages before the
-third ECO round were built at ``e0625ce``. That one clean clone of
-``8206197`` reproduces run 030's final layout and sign-off figures is
-therefore not yet shown. Run 031 shows it up to the end of the second
-round.
+Run 030 itself was not built from one clean clone (its stages before the
+third ECO round come from commit ``e0625ce``). Runs 032 and 033 show that
+a clean clone of the release gives the same layout and figures.

@@ -29,4 +29,6 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 028,e0625ce,"make signoff --record, sign-off ended by the machine running out of memory in DRC; setup -0.037 ns on one path after ECO round 2, clock pin slew met; own insertion 2.532 ns, skew 0.527 ns",64656,1615 x 2098,52.0,,-0.037 (sign-off func slow),-0.037,,0,,,028-setup-miss-after-the-second-eco-round.rst
 029,e0625ce,"make signoff, second clean clone; equal to run 028 through ECO round 2, sign-off stopped in DRC",64656,1615 x 2098,52.0,,-0.037 (sign-off func slow),-0.037,,0,,,028-setup-miss-after-the-second-eco-round.rst
 030,8206197 (to e0625ce before ECO round 3),"make signoff --record from ECO round 3 on run 029's build; SIGNOFF PASS, every own check passed; insertion 2.532 ns, skew 0.527 ns",64656,1615 x 2098,52.0,63.4,+0.339 (sign-off func slow),0,+0.116 (sign-off func fast),0,0,1476072,030-closure-build.rst
-031,8206197,"make signoff --release, clean clone; layouts after ECO rounds 1 and 2 identical to run 028's; third round and sign-off not ended when recorded",64656,1615 x 2098,52.0,,,,,,,,030-closure-build.rst
+031,8206197,"make signoff --release, clean clone; layouts after ECO rounds 1 and 2 identical to run 028's; stopped in the third round",64656,1615 x 2098,52.0,,,,,,,,030-closure-build.rst
+032,7990509,"make signoff, clean clone of the release; SIGNOFF PASS, every own check passed, record 20 of 20; layout and figures equal to run 030",64656,1615 x 2098,52.0,63.4,+0.339 (sign-off func slow),0,+0.116 (sign-off func fast),0,0,1476072,030-closure-build.rst
+033,7990509,"make signoff, second clean clone of the release beside run 032; same verdict, layout and figures",64656,1615 x 2098,52.0,63.4,+0.339 (sign-off func slow),0,+0.116 (sign-off func fast),0,0,1476072,030-closure-build.rst

@@ -30,8 +30,10 @@ come from a clean clone of commit e0625ce, since they read nothing that
 8206197 changed, and it ran the third ECO round and everything after it.
 `runs/signoff.csv` holds its figures, and `signoff/pending` is empty. Two
 `signoff run --release` runs on run 030's layout ended in SIGNOFF PASS,
-the second with the lock compared (30 checks passed). The figures below
-are from run 030.
+the second with the lock compared (30 checks passed). Runs 032 and 033,
+`make signoff` from two clean clones of `v1.0` (commit 7990509), ended in
+SIGNOFF PASS with every own check passed, and gave run 030's layout and
+figures again. The figures below are from run 030.
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
@@ -65,13 +67,9 @@ weight store, after the ECO gained a third round (records
 `runs/028-setup-miss-after-the-second-eco-round.rst` and
 `runs/030-closure-build.rst`). Every other target stayed met.
 
-Open:
-
-- Reproduction by one clean clone. Run 031, a clean clone of commit
-  8206197, gave layouts identical to run 028's after the first and second
-  ECO rounds. Its third round and sign-off run had not ended when this was
-  written, so a single clean clone has not yet been shown to reproduce run
-  030's figures.
+Open: nothing. Runs 032 and 033 show that one clean clone reproduces run
+030 (same netlist and DEF after every stage, and every sign-off figure
+equal except the RTL simulation time).
 
 Figures that moved by more than 50 ps from run 026: clock pin slew
 (-227 ps), skew (+55 ps), mean `clk` arrival at slow (+93 ps), func setup
@@ -82,8 +80,11 @@ Weaknesses that no check catches: the Liberty check arcs are measured on the
 same netlist and SPEF that the model comparison uses, so that comparison is
 not independent for setup and hold; one mutant survives (`served[4]`),
 which by the plan's pair schedule no test at the ports can catch
-(verification notes, Mutants). The integration notes carry run 030's
-figures.
+(verification notes, Mutants). A stricter antenna reading of run 030's
+GDS, which counts a driver's diffusion only on the layers that already
+join it, found one net at a ratio of 200.67 against 200, inside the margin
+that the sign-off command's notes on this kit allow (run 030's record).
+The integration notes carry run 030's figures.
 
 Not covered by a check: glitch power, density fill (the DRC run leaves
 density out), and shift timing of the Liberty models (there is no shift
