@@ -157,6 +157,14 @@ check read 2.532 ns and 0.527 ns, and the model comparison passed 6,306
 figures a corner at each corner, as in run 030. So one clean clone of the
 release reproduces run 030's layout and figures, and no figure moved.
 
+``signoff run signoff/mpt.toml --release`` on run 032's layout, from the
+project's working checkout at commit ``5fee89d``, compared the lock as
+well::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mpt: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Stage times of run 032, with run 033 beside it on 15 cores: synthesis
 2.3 min, floorplan 1.8 min, placement 15.6 min, clock tree 6.0 min, global
 route 10.7 min, detailed route 41.3 min, fill and final report 4.8 min,
