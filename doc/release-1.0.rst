@@ -5,7 +5,7 @@ lammergeier-MPT release 1.0
 Release 1.0 is the first hand-off of ``mpt``, the monopulse tracking engine,
 as one flat hard macro on IHP SG13G2 at 133 MHz. It contains six covariance
 lanes, six two-port 256x32 covariance banks and one single-port 256x64
-weight memory, and it is signed off. The release is tagged ``v1.0``.
+weight memory, and it is signed off. The release is commit ``7990509``.
 
 How it was built and signed off
 ===============================
@@ -30,21 +30,22 @@ finds no lock of the limits. The second run, from the project's working
 checkout at commit ``2f40326`` on the same layout, passed 30 checks, with
 ``lock`` (2 of 2 items) and ``record`` (20 of 20) among them.
 
-Runs 032 and 033 are ``make signoff`` from two clean clones of the tag, run
-side by side on 8 threads each after the tag was made. Both ended in SIGNOFF
+Runs 032 and 033 are ``make signoff`` from two clean clones of commit
+``7990509``, run side by side on 8 threads each. Both ended in SIGNOFF
 PASS with 29 checks passed, ``record`` (20 of 20) among them, and every own
 check passed. Their ``lock`` check did not apply, because the tool finds no
 lock of the limits beside those clones. Their layouts have the same netlist
 and DEF as run 030's build after every stage, sign-off's figures equal run
 030's except the RTL simulation time, and so do the hand-off LEF, netlist,
 Liberty models, constraints, scan chain definition and pin order. The GDS
-and SPEF differ only in their time stamps. A single clean clone of the tag
-therefore reproduces the release.
+and SPEF differ only in their time stamps. A single clean clone of commit
+``7990509`` therefore reproduces the release.
 
-The tag ``v1.0`` names the commit that completes these notes. The commits after
-``8206197`` change only records and documents, so a build of the tag reads
-the same inputs as run 030. To rebuild the release, clone the tag and run
-``make signoff``. The flow runs on 8 threads, and a build reproduces the
+Commit ``7990509`` completes these notes. The commits after ``8206197``
+change only records and documents, so a build of ``7990509`` reads the same
+inputs as run 030. To rebuild the release, clone the repository, check out
+``7990509`` and run ``make signoff``. The repository holds no tags, so the
+release is named by its commit. The flow runs on 8 threads, and a build reproduces the
 figures only at that count. Run 032 took 3 hours 40 minutes from the clean
 clone to the end of the own checks on a 15-core machine shared with a
 second build. The README lists the tools it needs.

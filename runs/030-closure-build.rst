@@ -137,7 +137,7 @@ the first and second ECO rounds are identical to runs 028 and 029 (same
 netlist and DEF). It was stopped in the third round.
 
 Runs 032 and 033 are ``make signoff`` from two clean clones of the release
-commit ``7990509`` (tag ``v1.0``), side by side on 8 threads each. Both
+commit ``7990509`` (release 1.0), side by side on 8 threads each. Both
 ended with exit status 0 after 219.6 and 219.2 min::
 
     PASS  record       20 of 20 items passed, 0 s

@@ -21,7 +21,7 @@ chain (purple), host side (pink). Other cells are grey.
 
 ## Targets and results
 
-The design is signed off and released as 1.0 (tag `v1.0`, release notes
+The design is signed off and released as 1.0 (commit 7990509, release notes
 in `doc/release-1.0.rst`). Run 030 is `make signoff SIGNOFF_ARGS=--record`
 on 8 threads at commit 8206197 (record `runs/030-closure-build.rst`). Its
 sign-off run ended in SIGNOFF PASS with 28 checks passed, and every own
@@ -31,7 +31,7 @@ come from a clean clone of commit e0625ce, since they read nothing that
 `runs/signoff.csv` holds its figures, and `signoff/pending` is empty. Two
 `signoff run --release` runs on run 030's layout ended in SIGNOFF PASS,
 the second with the lock compared (30 checks passed). Runs 032 and 033,
-`make signoff` from two clean clones of `v1.0` (commit 7990509), ended in
+`make signoff` from two clean clones of commit 7990509, ended in
 SIGNOFF PASS with every own check passed, and gave run 030's layout and
 figures again. The figures below are from run 030.
 
