@@ -16,8 +16,9 @@ view                   use
 LEF                    abstract with pins, obstructions on Metal1 to Metal5 and
                        TopMetal1, and supply pins on TopMetal1
 GDS                    layout, streamed with the kit's cells and SRAMs
-Liberty                timing models at the slow (1.08 V, 125 C), typical
-                       (1.2 V, 25 C) and fast (1.32 V, -40 C) corners
+Liberty                timing models of modes ``func`` and ``shift`` at the slow
+                       (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+                       (1.32 V, -40 C) corners
 netlist                gate-level Verilog of the routed block
 SPEF                   extracted parasitics of the routed block
 SDC                    constraints of modes ``func`` and ``shift``
@@ -35,24 +36,31 @@ after the ECO, and ``make model-compare`` checks the Liberty models against
 the routed netlist. Each step runs in an OpenROAD or OpenSTA session of its
 own.
 
-==================  ================================================================
-file                how it is made
-==================  ================================================================
-``mpt.gds``         the flow's final stream, copied
-``mpt.lef``         ``write_abstract_lef -bloat_occupied_layers``
-``mpt.v``           ``write_verilog`` without fill, tap and decap cells
-``mpt_typ.spef``    OpenRCX with the kit's extraction rules
-``mpt_slow.spef``   the same, with every capacitance scaled by 1.12
-``mpt_fast.spef``   the same, with every capacitance scaled by 0.88
-``mpt_slow.lib``    ``write_timing_model`` at 1.08 V and 125 C, then reworked
-``mpt_typ.lib``     the same at 1.20 V and 25 C
-``mpt_fast.lib``    the same at 1.32 V, with the cells at -40 C and the SRAMs at -55 C
-``mpt_func.sdc``    the functional constraints as sign-off reads them, by ``write_sdc``
-``mpt_shift.sdc``   the scan shift constraints, by ``write_sdc``
-==================  ================================================================
+========================  ================================================================
+file                      how it is made
+========================  ================================================================
+``mpt.gds``               the flow's final stream, copied
+``mpt.lef``               ``write_abstract_lef -bloat_occupied_layers``
+``mpt.v``                 ``write_verilog`` without fill, tap and decap cells
+``mpt_typ.spef``          OpenRCX with the kit's extraction rules
+``mpt_slow.spef``         the same, with every capacitance scaled by 1.12
+``mpt_fast.spef``         the same, with every capacitance scaled by 0.88
+``mpt_slow.lib``          ``write_timing_model`` in mode ``func`` at 1.08 V and 125 C,
+                          then reworked
+``mpt_typ.lib``           the same at 1.20 V and 25 C
+``mpt_fast.lib``          the same at 1.32 V, with the cells at -40 C and the SRAMs at -55 C
+``mpt_shift_slow.lib``    the same as ``mpt_slow.lib`` in mode ``shift``
+``mpt_shift_typ.lib``     the same as ``mpt_typ.lib`` in mode ``shift``
+``mpt_shift_fast.lib``    the same as ``mpt_fast.lib`` in mode ``shift``
+``mpt_func.sdc``          the functional constraints as sign-off reads them, by ``write_sdc``
+``mpt_shift.sdc``         the scan shift constraints, by ``write_sdc``
+========================  ================================================================
 
 The scan chain definition (``mpt_scan_chains.txt``) and the pin order
 (``mpt_pin_order.csv``) are written by the flow into its results folder.
+``make handoff`` checks the abstract and the constraints and gathers all of
+these files, the shift models included, into one folder with a manifest of
+their checksums.
 
 The kit has one set of extraction rules, and it is nominal. The slow and
 fast SPEF scale capacitance by the spread of the kit's other rule sets, and
@@ -60,10 +68,14 @@ resistance stays nominal. Via resistance comes from the technology LEF.
 
 Each Liberty model is written in a session that holds only its own corner's
 libraries and SPEF. With several corners loaded, the fast model would get
-the slow clock-to-output and hide hold misses at the chip. The models follow
-the functional constraints, with ``scan_en`` and ``test_mode`` held at 0, so
-those two pins have no arcs. There is no model for scan shift. Time shift
-with ``mpt.v``, the SPEF and ``mpt_shift.sdc``.
+the slow clock-to-output and hide hold misses at the chip. The functional
+models (libraries ``mpt_slow``, ``mpt_typ`` and ``mpt_fast``) follow the
+functional constraints, with ``scan_en`` and ``test_mode`` held at 0, so
+those two pins have no arcs. The shift models (libraries ``mpt_shift_slow``,
+``mpt_shift_typ`` and ``mpt_shift_fast``) follow ``mpt_shift.sdc`` and read
+the SPEF that the functional session of their corner extracted. Every
+model holds a cell named ``mpt``, so you load either the functional or the
+shift library of a corner in one timing mode, never both.
 
 Note the following when you time the chip with the models:
 
@@ -96,7 +108,9 @@ Pin limits
 The limits are the port conditions of the block's sign-off limits. These
 drive every input, clocks included, with ``sg13g2_buf_4``, and load every
 port with 10 fF on the west and east buses and 20 fF on all other ports.
-The load stands for the channel and the pin at its far end.
+The load stands for the channel and the pin at its far end. In mode
+``shift`` the limits load every port with 20 fF, bus pins included, and the
+shift models' pin limits follow from that.
 
 ===================  ====================  ================================================
 attribute            pins                  value
@@ -398,8 +412,9 @@ Scan shift timing
 In mode ``shift`` both clocks run at 25 MHz and ``test_mode`` and
 ``scan_en`` are held at 1. The resets then bypass their synchronizers, so
 the tester drives ``rst_n`` and ``presetn`` like any other input. Chains 0
-to 6 shift on ``clk`` and chain 7 on ``pclk``. The table gives the timing
-that your scan paths must meet at the pins of each instance.
+to 6 shift on ``clk`` and chain 7 on ``pclk``. Time your scan paths with
+the shift models (see Shift models below). The table gives the same timing
+at the pins of each instance, measured directly on the routed block.
 
 Every figure is in ns from the clock edge at the instance's ``clk`` or
 ``pclk`` pin, so it includes the block's own clock insertion delay. A
@@ -481,3 +496,44 @@ pin               clock  figure                   slow  typical     fast
 ``scan_en``       clk    setup                  14.454    8.222    4.624
 ``scan_en``       clk    hold                    0.512    0.602    0.580
 ================  =====  ====================  =======  =======  =======
+
+Shift models
+------------
+
+The shift models are built as the functional ones, with ``mpt_shift.sdc``
+and the limits of mode ``shift``. They differ from the functional models as
+follows:
+
+* ``scan_en`` and ``test_mode`` are held at 1 and have no arcs. The setup
+  and hold of ``scan_en`` for its change between shift and capture are
+  given only in the table above.
+* The recovery and removal of ``rst_n`` and ``presetn`` are written as
+  ``setup_rising`` and ``hold_rising`` arcs against their own clock, so your
+  timer checks them even where its recovery checks are turned off. Their
+  values agree with the recovery and removal rows of the table.
+* The functional data pins keep setup and hold arcs, because the flat
+  netlist times them in mode ``shift`` too.
+
+``make model-compare`` compares each shift model with the routed netlist in
+mode ``shift`` under the same three port conditions and allowance as the
+functional models. The figures below come from release 1.0's layout, the
+routed database after the ECO of run 032, which is run 030's layout. The
+functional figures are the same as run 030's. The worst figure of every
+corner and mode is the clock-to-output of ``err_out_data[29]`` under the
+slow and heavy condition.
+
+======  ======  =======  =========  ==========  ==========  ==================
+corner  mode    figures  flat (ns)  model (ns)  difference  share of allowance
+======  ======  =======  =========  ==========  ==========  ==================
+slow    func      6,306      3.778       3.752      -0.027                 24%
+slow    shift     6,318      3.778       3.752      -0.027                 24%
+typ     func      6,306      2.714       2.686      -0.028                 34%
+typ     shift     6,318      2.714       2.686      -0.028                 34%
+fast    func      6,306      1.843       1.819      -0.024                 44%
+fast    shift     6,318      1.843       1.819      -0.024                 44%
+======  ======  =======  =========  ==========  ==========  ==================
+
+``make model-compare-fails`` plants faults in copies of both typical
+models. In the shift model, the setup of ``scan_in[3]`` is lowered by
+200 ps and the clock-to-output of ``scan_out[6]`` is made 200 ps early.
+Both are found, together with the five functional faults.

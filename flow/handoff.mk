@@ -2,7 +2,7 @@
 
 HANDOFF ?= build/handoff
 MPT_RUN ?=
-HANDOFF_FILES = $(VIEWS)/mpt.gds $(VIEWS)/mpt.lef $(VIEWS)/mpt.v $(VIEW_LIBS) $(VIEW_SPEFS) \
+HANDOFF_FILES = $(VIEWS)/mpt.gds $(VIEWS)/mpt.lef $(VIEWS)/mpt.v $(VIEW_LIBS) $(SHIFT_LIBS) $(VIEW_SPEFS) \
   $(VIEWS)/mpt_func.sdc $(VIEWS)/mpt_shift.sdc \
   $(FLOW_RESULTS)/mpt_scan_chains.txt $(FLOW_RESULTS)/mpt_pin_order.csv
 HANDOFF_FAULTS = $(VIEWS)/handoff_faults

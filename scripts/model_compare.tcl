@@ -2,13 +2,18 @@
 
 set side $::env(MPT_COMPARE_SIDE)
 set corner $::env(MPT_COMPARE_CORNER)
+set mode $::env(MPT_VIEW_MODE)
 set views $::env(MPT_VIEW_DIR)
 set work $::env(MPT_COMPARE_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 source scripts/views_figures.tcl
 file mkdir $work
 set started [clock seconds]
-puts "compare: $side side, $corner corner"
+puts "compare: $side side, $corner corner, mode $mode"
+
+# Name the figure files
+# The functional files keep their names, and the other modes' carry the mode.
+set stem [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
 
 # Silence the common period warning
 # clk and pclk are asynchronous, and every crossing between them is bounded by
@@ -203,8 +208,8 @@ if {$side eq "flat"} {
 
   # Write the flat figures
   read_port_constraints scripts/views_constraints.tcl
-  set count [write_figures $work/flat_$corner.txt $spef]
-  puts "compare: $count flat figures written to $work/flat_$corner.txt"
+  set count [write_figures $work/flat_$stem.txt $spef]
+  puts "compare: $count flat figures written to $work/flat_$stem.txt"
   puts "compare: flat side took [expr {[clock seconds] - $started}] s"
   exit 0
 }
@@ -243,7 +248,7 @@ while {[$ports has_next]} {
   lappend connections "    .$name\($name\)"
 }
 $ports finish
-set wrapper $work/mpt_wrapper_$corner.v
+set wrapper $work/mpt_wrapper_$stem.v
 set text [open $wrapper w]
 puts $text "module mpt_wrapper ([join $names {, }]);"
 puts $text [join $declarations \n]
@@ -256,8 +261,8 @@ puts "compare: wrapper with [llength $names] ports around [file tail $model_file
 
 # Write the model figures
 read_port_constraints scripts/views_constraints.tcl
-set count [write_figures $work/model_$corner.txt ""]
-puts "compare: $count model figures written to $work/model_$corner.txt"
+set count [write_figures $work/model_$stem.txt ""]
+puts "compare: $count model figures written to $work/model_$stem.txt"
 
 # Read the pin limits of the model
 set source [open $model_file]
@@ -313,8 +318,8 @@ puts "compare: limits of $limit_count pins read, [expr {$failures ? "with failur
 puts "compare: model side took [expr {[clock seconds] - $started}] s"
 
 # Compare
-lassign [read_figures $work/flat_$corner.txt] flat flat_untimed
-lassign [read_figures $work/model_$corner.txt] model model_untimed
+lassign [read_figures $work/flat_$stem.txt] flat flat_untimed
+lassign [read_figures $work/model_$stem.txt] model model_untimed
 set rows {}
 set classes {}
 set missing 0
@@ -369,12 +374,12 @@ set flat_paths [llength [lsearch -all -inline -regexp [dict keys $flat] {^\S+ pa
 set model_paths [llength [lsearch -all -inline -regexp [dict keys $model] {^\S+ path_}]]
 
 # Print the tables
-set table [open $work/table_$corner.txt w]
+set table [open $work/table_$stem.txt w]
 set rule [string repeat - 112]
 set header [format "%-11s %-7s %-30s %-5s %7s %9s %9s %9s %9s  %s" \
               condition check "port, worst bit and edge" clock figures flat model diff allow result]
 foreach channel [list stdout $table] {
-  puts $channel "Model [file tail $model_file] against the flat netlist, $corner corner, ns"
+  puts $channel "Model [file tail $model_file] against the flat netlist, $corner corner, mode $mode, ns"
   puts $channel $rule
   puts $channel $header
   puts $channel $rule
@@ -419,9 +424,23 @@ if {[dict size $flat] == 0} {
 } else {
   set verdict "PASS: [llength $keys] figures within the allowance under [dict size $conditions] conditions, limits met"
 }
+
+# Pick the worst figure of the corner and mode
+set worst ""
+dict for {kind row} $classes {
+  if {$worst eq "" || [lindex $row 0] > [lindex $worst 1]} {
+    set worst [concat [list $kind] $row]
+  }
+}
 foreach channel [list stdout $table] {
   puts $channel $rule
-  puts $channel "model-compare $corner $verdict"
+  if {$worst ne ""} {
+    lassign $worst kind ratio port flat_value model_value difference allowance condition clock
+    puts $channel [format "model-compare %s %s worst %s %s %s %s: flat %.3f, model %.3f, difference %+.3f, %.0f%% of the allowance %.3f" \
+                     $corner $mode $condition $kind $port $clock $flat_value $model_value $difference \
+                     [expr {100.0 * $ratio}] $allowance]
+  }
+  puts $channel "model-compare $corner $mode $verdict"
 }
 close $table
 exit [expr {[string match PASS* $verdict] ? 0 : 1}]

@@ -1,10 +1,16 @@
 # mpt parasitics and timing model at one corner
 
 set corner $::env(MPT_VIEW_CORNER)
+set mode $::env(MPT_VIEW_MODE)
 set views $::env(MPT_VIEW_DIR)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set started [clock seconds]
-puts "views: $corner corner of $::env(MPT_VIEW_DB)"
+puts "views: $corner corner, mode $mode, of $::env(MPT_VIEW_DB)"
+
+# Model names
+# The shift models carry the mode in their file and library names, so that
+# they can't be taken for the functional ones. The cell is mpt in both.
+set model [expr {$mode eq "func" ? "mpt_$corner" : "mpt_${mode}_$corner"}]
 
 # Corner names
 # The kit has its 1.32 V standard cells at -40 C only, and its memories at -55 C.
@@ -25,8 +31,15 @@ foreach library [[ord::get_db] getLibs] {
 }
 
 # Parasitics
+# The functional session extracts them, and the shift session reads the same
+# file back.
 set spef $views/mpt_$corner.spef
-if {$::env(MPT_VIEW_PARASITICS) eq "estimate"} {
+if {$mode ne "func"} {
+  if {![file isfile $spef] || [file size $spef] == 0} {
+    error "views: $spef is missing, and the $mode model needs the functional session's parasitics"
+  }
+  puts "views: parasitics read from $spef"
+} elseif {$::env(MPT_VIEW_PARASITICS) eq "estimate"} {
   puts "views: parasitics ESTIMATED from global routing, not extracted"
   source $platform/setRC.tcl
   estimate_parasitics -global_routing -spef_file $spef
@@ -74,8 +87,8 @@ read_port_constraints scripts/views_constraints.tcl
 # A load set after the parasitics is timed wrongly until they are read again.
 set_load 0 [all_outputs]
 read_spef $spef
-set raw $views/mpt_$corner.raw
-write_timing_model -library_name mpt_$corner -cell_name mpt $raw
+set raw $views/$model.raw
+write_timing_model -library_name $model -cell_name mpt $raw
 puts "views: model written"
 set source [open $raw]
 set lines [split [read $source] \n]
@@ -133,8 +146,8 @@ foreach slew $check_slews {
 }
 
 # Read the drivers and loads of the sign-off limits
-# The first port entry whose name matches and whose modes include func binds,
-# as in sign-off.
+# The first port entry whose name matches and whose modes include the model's
+# mode, or which names no mode, binds as in sign-off.
 set source [open signoff/mpt.limits.toml]
 set entries {}
 set entry ""
@@ -162,7 +175,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
         set matched 1
       }
     }
-    if {$matched && ([llength [dict get $entry modes]] == 0 || "func" in [dict get $entry modes])} {
+    if {$matched && ([llength [dict get $entry modes]] == 0 || $mode in [dict get $entry modes])} {
       if {![dict exists $entry driver] || ![dict exists $entry load_ff]} {
         error "views: the limits entry for $name has no driver or load_ff"
       }
@@ -184,7 +197,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 # slew of that driver into the pin's capacitance plus the load is measured in
 # a session of its own on a netlist of bare ports, where the load is a lumped
 # capacitance as the chip's timer sees it.
-set probe $views/probe_$corner
+set probe $views/probe_$model
 set text [open $probe.v w]
 set names [lmap port [all_inputs] {get_full_name $port}]
 set index 0
@@ -343,9 +356,9 @@ if {$replaced != [llength $arcs]} {
 if {[dict get $limited input] != [llength [all_inputs]] || [dict get $limited output] != [llength [all_outputs]]} {
   error "views: limits on [dict get $limited input] of [llength [all_inputs]] inputs and [dict get $limited output] of [llength [all_outputs]] outputs"
 }
-set target [open $views/mpt_$corner.lib w]
+set target [open $views/$model.lib w]
 puts -nonewline $target [join $output \n]
 close $target
 file delete $raw
-puts "views: mpt_$corner.lib written, $replaced check tables, [dict get $limited input] input and [dict get $limited output] output limits, [dict size $supplies] supply pins"
-puts "views: $corner corner took [expr {[clock seconds] - $started}] s"
+puts "views: $model.lib written, $replaced check tables, [dict get $limited input] input and [dict get $limited output] output limits, [dict size $supplies] supply pins"
+puts "views: $corner corner, mode $mode, took [expr {[clock seconds] - $started}] s"

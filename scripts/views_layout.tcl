@@ -82,18 +82,34 @@ foreach terminal [[ord::get_db_block] getBTerms] {
   }
 }
 
-# Add the figures to the abstract
+# Add the figures and the fill statement to the abstract
 # Each pin gets its diffusion area ahead of the oxide model and its gate area
 # after it, on the pin's own layer, in the order that LEF 5.8 asks for. An
-# input that reaches no gate inside the block gets a gate area of 0.
+# input that reaches no gate inside the block gets a gate area of 0. The
+# statement that the block is filled goes into a comment, which most tools
+# drop, and into a macro property, which a LEF reader keeps with the macro.
 set source [open $views/mpt.lef]
 set lines [split [read $source] \n]
 close $source
 set output {}
 set pin ""
 set written 0
+set fill_notes 0
+set fill_note "density fill inside the outline up to TopMetal1, do not fill over the instance"
 foreach line $lines {
+  if {[regexp {^END\s+mpt\s*$} $line]} {
+    lappend output "  PROPERTY DENSITY_FILL \"$fill_note\" ;"
+    incr fill_notes
+  }
   lappend output $line
+  if {[regexp {^VERSION\s} $line]} {
+    lappend output "# Block mpt contains its own density fill up to TopMetal1."
+    lappend output "# Do not fill over the instance, and leave it out of the chip's fill run."
+    incr fill_notes
+  } elseif {[regexp {^END\s+UNITS\s*$} $line]} {
+    lappend output "" "PROPERTYDEFINITIONS" "  MACRO DENSITY_FILL STRING ;" "END PROPERTYDEFINITIONS"
+    incr fill_notes
+  }
   if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
     continue
   }
@@ -113,10 +129,13 @@ foreach line $lines {
 if {$written != [dict size $antenna]} {
   error "views: antenna figures written on $written pins of [dict size $antenna] signal ports"
 }
+if {$fill_notes != 3} {
+  error "views: the fill statement went into $fill_notes of 3 places in mpt.lef"
+}
 set target [open $views/mpt.lef w]
 puts -nonewline $target [join $output \n]
 close $target
-puts "views: antenna figures added to $written pins of mpt.lef"
+puts "views: antenna figures added to $written pins of mpt.lef, with the fill statement"
 
 # Netlist without physical-only cells
 set physical {}
