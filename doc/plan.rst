@@ -535,6 +535,13 @@ edge over the west column, and the clock, reset and scan pins on the south
 edge under it. Macros block Metal1 to Metal4, so no signal crosses a macro
 below Metal5.
 
+Every west and east pin is joined to one ``sg13g2_buf_1`` placed in the
+first sites of the row nearest the pin, fixed before placement and kept
+from sizing, so the pin sees one buffer and a stub of a few microns. Input
+hold delay cells and output repair buffers go behind it. The rows stop
+0.96 um inside the west and east edges and 3.78 um inside the north and
+south edges, which keeps that stub short.
+
 The grid uses Metal1 follow-pin rails, horizontal Metal5 straps that also
 cross the macros' vertical Metal4 supply pins, and vertical TopMetal1 straps
 that carry the block's supply pins. TopMetal2 is left to the chip. Signals
@@ -563,6 +570,16 @@ memory and three channels, 3 x 136.97 + 118.78 + 3 x 55 = 695 um. The band
 between them takes the rest of the core's height, about 860 um at the size
 above. The clock trunk from the south pin passes the south stack, so it is at
 least 0.7 mm long.
+
+Edge pin load
+-------------
+
+The west and east outputs are signed off to drive 10 fF, which must cover
+the channel wire to the next instance and that instance's input pin. An
+``sg13g2_buf_1`` input is 2.26 fF at the typical corner, and a stub of
+under 5 um adds about 1 fF, so each input pin is held to 3.5 fF in every
+model. That leaves at least 6.5 fF for the channel, about 35 um of Metal3
+at 0.183 fF/um.
 
 Timing budgets
 --------------

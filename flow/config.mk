@@ -37,7 +37,9 @@ export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
 export MPT_UTILIZATION = 52
 export MPT_ASPECT_RATIO = 1.3
-export MPT_CORE_MARGIN = 10.08
+# The margin keeps the edge input buffers within a few microns of their
+# pins, so that each west and east input pin carries at most 3.5 fF.
+export MPT_CORE_MARGIN = 0.96
 export MAKE_TRACKS = flow/tracks.tcl
 export FASTROUTE_TCL = flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -51,6 +53,7 @@ export MPT_HALO = 6
 export MPT_FENCE_ROWS = 4
 export POST_MACRO_PLACE_TCL = flow/pins.tcl
 export TAPCELL_TCL = flow/keepouts.tcl
+export MPT_EDGE_BUFFER = sg13g2_buf_1
 
 # Power grid
 export PDN_TCL = flow/pdn.tcl

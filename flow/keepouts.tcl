@@ -138,3 +138,6 @@ foreach channel $channels {
   puts [format "mpt keep-outs: channel %.1f um tall at y %.1f blocked softly with its mouths" \
     [expr {double($ury - $lly) / $dbu}] [expr {double($lly) / $dbu}]]
 }
+
+# Buffer the west and east ports at their pins
+source flow/edge_buffers.tcl

@@ -7,6 +7,15 @@ add_global_connection -net VDD -pin_pattern {^VDD!$} -power
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
 global_connect
+
+# Keep the edge buffers from sizing
+# global_connect skips a dont_touch cell, so the flag is set only once their
+# supply pins are connected.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match edge_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
