@@ -14,7 +14,8 @@ ECO_FIRST = $(FLOW_WORK)/results/ihp-sg13g2/mpt/eco
 ECO_SECOND = $(FLOW_WORK)/results/ihp-sg13g2/mpt/eco2
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mpt/eco3
 MPT_VIEW_DB = $(ECO_RESULTS)/6_final.odb
-MPT_VIEW_GDS = $(ECO_RESULTS)/6_final.gds
+MPT_VIEW_GDS = $(FILL_RESULTS)/6_final.gds
+include flow/fill.mk
 include flow/views.mk
 include flow/handoff.mk
 
@@ -38,15 +39,16 @@ ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails
 # Every own check runs even when another fails, beside the sign-off run, so
 # that one build lists every miss. Their log is printed after the sign-off
 # run ends. The exit status is the own checks'.
-OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails handoff handoff-fails bank-collision-fails
+OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails \
+  input-pins input-pins-fails topmetal2 topmetal2-fails handoff handoff-fails bank-collision-fails
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this build.
 SIGNOFF_ARGS ?=
-signoff: eco
+signoff: eco fill
 	@$(MAKE) --no-print-directory -k own-checks > build/own-checks.log 2>&1 & checks=$$!; \
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) -D base=$(FLOW_RESULTS) -D results=$(ECO_RESULTS); \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) -D base=$(FLOW_RESULTS) -D results=$(ECO_RESULTS) -D fill=$(FILL_RESULTS); \
 	wait $$checks; status=$$?; \
 	echo "own checks, from build/own-checks.log:"; cat build/own-checks.log; \
 	exit $$status
@@ -90,6 +92,45 @@ picture:
 	MPT_DATABASE=$(PICTURE_DB) MPT_DUMP=build/layout_dump.txt \
 	  openroad -threads 1 -exit -no_splash -no_init scripts/dump_placement.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/layout_dump.txt doc/layout.png 420
+
+# West and east input pin capacitance in the three models, and a model copy
+# with one pin over the limit that must fail
+# The facing instance's outputs are signed off to drive 10 fF, and each pin
+# may take at most 3.5 fF of it, which leaves the rest for the channel wire.
+INPUT_PINS = tclsh scripts/check_input_pins.tcl $(FLOW_RESULTS)/mpt_pin_order.csv \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl 3.5 10
+.PHONY: input-pins input-pins-fails
+input-pins: $(VIEW_LIBS) $(SHIFT_LIBS)
+	$(INPUT_PINS) $(VIEW_LIBS) $(SHIFT_LIBS)
+
+input-pins-fails: $(VIEWS)/mpt_typ.lib
+	@mkdir -p $(VIEWS)/input_pin_fault
+	@tclsh tests/cases/input_pin_fault.tcl $(VIEWS)/mpt_typ.lib $(VIEWS)/input_pin_fault/mpt_typ.lib "snap_in_tdata[5]"
+	@$(INPUT_PINS) $(VIEWS)/input_pin_fault/mpt_typ.lib > $(VIEWS)/input_pin_fault/check.log 2>&1; \
+	status=$$?; \
+	cat $(VIEWS)/input_pin_fault/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL .*: west pin snap_in_tdata\[5\] carries 3.60 fF" $(VIEWS)/input_pin_fault/check.log; then \
+	  echo "input-pins-fails: the pin over 3.5 fF was detected"; \
+	else \
+	  echo "input-pins-fails: the pin over 3.5 fF went undetected"; exit 1; \
+	fi
+
+# TopMetal2 left empty in the filled stream, and a stream with one TopMetal2
+# box that must fail
+# This stands in for the kit's global TopMetal2 density rule, which the
+# sign-off DRC judges over the block's outline alone.
+.PHONY: topmetal2 topmetal2-fails
+topmetal2: $(FILL_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/check_topmetal2.py $< mpt
+
+topmetal2-fails:
+	@mkdir -p build/topmetal2_fault
+	@$(PYTHON_EXE) tests/cases/topmetal2_shape.py build/topmetal2_fault/mpt.gds
+	@if $(PYTHON_EXE) scripts/check_topmetal2.py build/topmetal2_fault/mpt.gds mpt; then \
+	  echo "topmetal2-fails: the TopMetal2 box went undetected"; exit 1; \
+	else \
+	  echo "topmetal2-fails: the TopMetal2 box was detected"; \
+	fi
 
 # The bank model's same-row check, on a crossbar that grants a colliding read
 .PHONY: bank-collision-fails

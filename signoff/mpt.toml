@@ -4,11 +4,12 @@ design = "design.json"
 [vars]
 base = "build/flow/results/ihp-sg13g2/mpt/base"
 results = "build/flow/results/ihp-sg13g2/mpt/eco"
+fill = "build/flow/results/ihp-sg13g2/mpt/fill"
 
 [files]
 synth = "$base/1_2_yosys.v"
 odb = "$results/6_final.odb"
-gds = "$results/6_final.gds"
+gds = "$fill/6_final.gds"
 
 # Modes
 [[mode]]
@@ -64,6 +65,10 @@ reason = "handshake request and acknowledge levels and the core status levels, e
 scheme = "qualified"
 from = ["*host_write", "*host_address", "*host_write_data", "*host_read_data_held", "*host_error"]
 reason = "handshake payload, held stable while the request or the acknowledge is up and sampled only after that level is synchronized"
+
+# Density rules, on the stream with filler
+[decks]
+density = true
 
 # Layers
 [routing]
