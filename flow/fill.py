@@ -118,11 +118,32 @@ def fill(region, layer, width, height, space):
     return (rest + unfilled).sized(-half)
 
 
-def place(layer, region, passes):
+def place(layer, region, passes, clip=False):
     before = scratch.shapes(layer).size()
+    given = region
     for width, height, space in passes:
+        # Keep later passes inside the given region where asked, because
+        # growing and shrinking the rest closes holes narrower than the space,
+        # such as the outlines of via cells.
+        if clip:
+            region = region & given
         region = fill(region, layer, width, height, space)
     return scratch.shapes(layer).size() - before
+
+
+def cut(region, layer, size, space, least):
+    """Place the free area itself, cut into size squares, where it keeps the width and space rules."""
+    step = units(size + space)
+    squares = pya.Region()
+    for x in range(die.left, die.right, step):
+        for y in range(die.bottom, die.top, step):
+            squares.insert(pya.Box(x, y, x + units(size), y + units(size)))
+    pieces = grown(grown(region & squares, -least / 2), least / 2)
+    faults = pieces.width_check(units(least), False, pya.Metrics.Euclidian).polygons(1)
+    faults += pieces.space_check(units(space), False, pya.Metrics.Euclidian).polygons(1)
+    pieces = pieces.not_interacting(faults)
+    scratch.shapes(layer).insert(pieces)
+    return region - grown(pieces, space)
 
 
 # The die is filled in tiles, each shrunk by half the largest filler space
@@ -193,7 +214,7 @@ keepout = (grown(poly + contact, rule("AFil_c")) + grown(activ, rule("AFil_c1"))
 free = outside - keepout
 size, space = rule("AFil_size_x"), rule("AFil_space")
 count = place(layout.layer(1, 22), tiled(free, space), [(size, rule("AFil_size_y"), space),
-                                                        (rule("AFil_a1") * 2, rule("AFil_a1") * 2, space)])
+                                                        (rule("AFil_a1") * 2, rule("AFil_a1") * 2, space)], clip=True)
 report(f"Activ {count} filler shapes")
 
 activ_fill = pya.Region(scratch.shapes(layout.layer(1, 22)))
@@ -203,35 +224,59 @@ keepout = (grown(activ + activ_fill + poly + contact + implant, rule("GFil_d"))
 free = outside - keepout
 space = rule("GFil_c")
 count = place(layout.layer(5, 22), tiled(free, space),
-              [(rule("GFil_size_x"), rule("GFil_size_y"), space), (rule("GFil_b") * 2, rule("GFil_b"), space)])
+              [(rule("GFil_size_x"), rule("GFil_size_y"), space), (rule("GFil_b") * 2, rule("GFil_b"), space)], clip=True)
 report(f"GatPoly {count} filler shapes")
 
 # Metal1 to Metal5 keep the kit's filler space (MFil.c) from every wire,
 # pin and via landing of their layer, and TRANS at MFil.d. The memories
 # obstruct Metal1 to Metal4 in their abstract, so those layers get no
-# filler inside a memory outline. Large boxes go first, at the kit's filler
-# space (MFil_b), then smaller and narrow ones along the routing direction,
-# which reach between the wires, at the least filler space of 0.42 um. The
-# narrowest filler is 1 um wide (M1Fil.a1 to M5Fil.a1 and M1Fil.b to
-# M5Fil.b in the kit's layout rules).
+# filler inside a memory outline. Large boxes go first, then smaller and
+# narrow ones along the routing direction, which reach between the wires.
+# Every pass keeps the rule's filler space of 0.42 um (M1Fil.b to M5Fil.b)
+# rather than the 0.6 um of the kit's filler macro. The narrowest filler is
+# 1 um wide (M1Fil.a1 to M5Fil.a1).
 metals = [(8, "Metal1", True), (10, "Metal2", False), (30, "Metal3", True),
           (50, "Metal4", False), (67, "Metal5", True)]
 spacing = rule("MFil_c")
 narrow = 1.0
 least = 0.42
+
+# Keep filler further from signal and clock wires where the density
+# allows, to cut its coupling to them. Signal wires are the drawn shapes
+# narrower than 1 um, so the grid stripes on Metal5 keep only MFil.c. The
+# 800 um windows limit these values. On run 032's layout, 0.7 um leaves
+# Metal4 at 38.1% with no window under 28.6% (1.0 um left 34.9%), and
+# 1.0 um leaves Metal5 at 46.8% with no window under 27.1% (2.0 um left a
+# window at 17.1%). Metal3 keeps 0.42 um, because 0.8 um left 30.8%.
+# TopMetal1 carries no signal wire.
+SIGNAL_KEEPOUT = {50: 0.7, 67: 1.0}
+
+# Boxes alone cover Metal2 to only 35.5%, so its free area is first placed
+# as it is, cut into 5 um squares, which brings it to 44.4%.
+CUT = {10}
+
 for number, name, horizontal in metals:
     wires = flat(number, 0) + flat(number, 2) + flat(number, 22)
     keepout = grown(wires, spacing) + grown(flat(26, 0), rule("MFil_d")) + flat(number, 23) + flat(number, 24) + flat(160, 0)
+    if number in SIGNAL_KEEPOUT:
+        signals = wires - grown(grown(wires, -narrow / 2), narrow / 2)
+        keepout += grown(signals, SIGNAL_KEEPOUT[number])
     if number != 67:
         keepout += grown(memories, spacing)
     free = grown(inside, -spacing) - keepout
     long, short = rule("MFil_size_x"), rule("MFil_size_y")
-    space = rule("MFil_b")
-    passes = [(long, short, space), (short, short, least), (long, narrow, least),
+    passes = [(long, short, least), (short, short, least), (long, narrow, least),
               (short, narrow, least), (narrow, narrow, least)]
     passes = [(width, height, gap) if horizontal else (height, width, gap) for width, height, gap in passes]
-    count = place(layout.layer(number, 22), tiled(free, space), passes)
-    report(f"{name} {count} filler shapes")
+    layer = layout.layer(number, 22)
+    free = tiled(free, least)
+    pieces = 0
+    if number in CUT:
+        before = scratch.shapes(layer).size()
+        free = cut(free, layer, rule("MFil_a2"), least, narrow)
+        pieces = scratch.shapes(layer).size() - before
+    count = place(layer, free, passes)
+    report(f"{name} {pieces} cut and {count} boxed filler shapes")
 
 # TopMetal1 filler keeps 0.05 um beyond the kit's 3 um spacings, as the
 # kit's own TopMetal filler macro does, because exactly 3 um gave spacing
@@ -248,15 +293,18 @@ report(f"TopMetal1 {count} filler shapes")
 for number, name in names.items():
     report(f"{name} {measured[number]:.2f}% before, {measured[number] + filler(number):.2f}% after fill")
 
-# list the metal filler for the timing probe, in database units
+# List the metal filler for the timing probe, in database units. The cut
+# Metal2 pieces are not all rectangles, so each shape is split into the
+# rectangles that make it up.
 if boxes:
     with open(boxes, "w") as file:
         for number, name in names.items():
             if number in (1, 5):
                 continue
             for shape in scratch.shapes(layout.layer(number, 22)).each():
-                box = shape.bbox()
-                file.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
+                for part in shape.polygon.decompose_trapezoids():
+                    box = part.bbox()
+                    file.write(f"{name} {box.left} {box.bottom} {box.right} {box.top}\n")
     report(f"listed the metal filler in {boxes}")
 
 # move the filler into the top cell
