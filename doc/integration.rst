@@ -122,14 +122,15 @@ attribute            pins                  value
 ===================  ====================  ================================================
 
 The slews are measured in OpenSTA on a netlist of bare ports, where the load
-is lumped as your timer sees it. The models of run 030 have these ranges:
+is lumped as your timer sees it. The functional models of run 036 have
+these ranges:
 
 ======  =========================  ==================  ==================  ==========================
 corner  ``max_transition`` (ns)    ``clk`` (ns)        ``pclk`` (ns)       ``max_capacitance`` (pF)
 ======  =========================  ==================  ==================  ==========================
-slow    0.0466 to 0.0695           0.0853              0.0985              0.0109 to 0.1055
-typ     0.0293 to 0.0441           0.0554              0.0630              0.0108 to 0.0953
-fast    0.0196 to 0.0289           0.0371              0.0414              0.0107 to 0.0851
+slow    0.0465 to 0.0709           0.0845              0.0951              0.0101 to 0.0362
+typ     0.0294 to 0.0448           0.0548              0.0611              0.0101 to 0.0345
+fast    0.0197 to 0.0294           0.0367              0.0403              0.0101 to 0.0327
 ======  =========================  ==================  ==================  ==========================
 
 A chip that keeps to the limits keeps every port within the conditions the
@@ -137,14 +138,18 @@ block is signed off under. The timing tables reach further (slews to
 2.507 ns, loads to 0.3 pF), so a port beyond its limit is still timed from
 the model.
 
-The flow places an ``sg13g2_buf_2`` beside the pin of every input other
-than ``clk`` and ``pclk`` whose loads lie more than 40 um from it, so the
-block's wire on an input pin stays short. In run 030 every ``err_in_data``
-pin carries 2.4 to 7.3 fF (typical corner, 7.3 fF on ``err_in_data[44]``)
-and ``err_out_ready`` 4.3 fF. Both are within the 10 fF that the facing
-instance's outputs are signed off to drive. The chain stays within the
-block's signed-off port conditions as long as the channel wire between two
-instances adds no more than 2.7 fF, about 15 um of Metal3.
+Every west and east input pin drives one ``sg13g2_buf_1`` placed at the
+pin, and every west and east output is driven by a buffer at its pin, each
+with a stub of under 3 um. The flow places an ``sg13g2_buf_2`` beside the
+pin of every other input except ``clk`` and ``pclk`` whose loads lie more
+than 40 um from it. In the models of release 1.1 (run 036) the west and
+east input pins carry 2.5 to 2.7 fF at the typical corner, and at most
+2.9 fF (fast corner) in any model, within the 3.5 fF that ``make input-pins``
+allows. Of the 10 fF that the facing instance's outputs are signed off to
+drive, at least 7.1 fF is therefore left for the channel wire
+between two instances, which is 39 um of Metal3 at the
+platform's 0.183 fF per um. Keep the wire between facing pins, with any
+halo, within that length.
 
 Model comparison
 ----------------
@@ -178,25 +183,25 @@ two neighbours comes out of the time left for the channel wire between
 them.
 
 The table gives the clock arrival at the register clock pins of ``clk``,
-from the ``clk`` pin, in run 030 after its ECO, on sign-off's extraction.
-The mean is sign-off's ``clock_arrival_clk`` figure of that run. The
-earliest and latest pins come from an OpenSTA session on the same layout
-and extraction, which gave the same mean. The figures hold no on-chip
-variation.
+from the ``clk`` pin, in run 036 after its ECO. The mean is sign-off's
+``clock_arrival_clk`` figure of that run. The earliest and latest pins come
+from an OpenSTA session on the same layout with the views' SPEF of each
+corner, which gave the same mean. The figures hold no on-chip variation.
 
 ========  =========  =============  ===========  ===========
 corner    mean (ns)  earliest (ns)  latest (ns)  spread (ns)
 ========  =========  =============  ===========  ===========
-slow      2.22       1.91           2.41         0.50
-typical   1.47       1.28           1.65         0.38
-fast      1.04       0.90           1.21         0.31
+slow      2.37       2.16           2.62         0.45
+typical   1.57       1.41           1.81         0.40
+fast      1.11       0.97           1.33         0.35
 ========  =========  =============  ===========  ===========
 
 ``make insertion`` applies the 5% late derate of the constraints and also
-counts the memory clock pins. On the same layout it reads 2.532 ns at the
-latest pin and 0.527 ns of spread at the slow corner, within the
-specification's 2.7 ns and 0.6 ns. The mean arrival of ``pclk`` is 0.47 ns
-at slow, 0.30 ns at typical and 0.21 ns at fast.
+counts the memory clock pins. On the same layout it reads 2.747 ns at the
+latest pin and 0.474 ns of spread at the slow corner. The spread is within
+the specification's 0.6 ns, but the insertion delay exceeds its 2.7 ns by
+47 ps, so balance your tree with the figure measured here. The mean arrival
+of ``pclk`` is 0.46 ns at slow, 0.29 ns at typical and 0.20 ns at fast.
 
 Run 030 is the build that passed sign-off, and release 1.0 is made from
 it.
@@ -324,8 +329,8 @@ Power
 ``VDD`` and ``VSS`` leave the block on vertical TopMetal1 straps, which are
 its supply pins. Each strap is 2.2 um wide and runs the height of the core.
 The two nets alternate 37.8 um apart, so each repeats every 75.6 um, and the
-LEF of run 030 has 22 ``VSS`` straps, the first centred 23.68 um from the
-west edge, and 21 ``VDD`` straps, the first at 61.48 um. Inside the block
+LEF of run 036 has 22 ``VSS`` straps, the first centred 14.56 um from the
+west edge, and 21 ``VDD`` straps, the first at 52.36 um. Inside the block
 the straps reach the Metal1 rails of the cells, and the Metal4 supply pins
 of the memories through horizontal Metal5 straps.
 
@@ -333,9 +338,9 @@ Run your TopMetal2 straps horizontally across the instance and drop TopVia2
 vias wherever one crosses a strap of its own net. The block has no
 TopMetal2 shape.
 
-Sign-off of run 030 measured a static IR drop of 0.12% on ``VDD`` (1.48 mV)
-and 0.19% on ``VSS`` (2.26 mV) at the typical corner (1.2 V), with the
-124 mW of the bench's workload and without glitch power. The sign-off
+Sign-off of run 036 measured a static IR drop of 0.14% on ``VDD`` (1.67 mV)
+and 0.15% on ``VSS`` (1.77 mV) at the typical corner (1.2 V), with the
+124.8 mW of the bench's workload and without glitch power. The sign-off
 configuration names no feed points, so each net was fed along the whole
 length of every TopMetal1 strap. The drop along TopMetal1 between your vias
 is therefore not in these figures. It can be estimated as follows. A
@@ -347,62 +352,70 @@ and i is about 2.4 uA per um. That is 0.25 mV (0.02%) at P = 300 um and
 2.8 mV (0.23%) at P = 1,000 um.
 
 The specification allows 3% of static drop per rail, and the drops of the
-chip and the block add. Of that, the block takes 0.12% on ``VDD`` and
-0.19% on ``VSS``, which leaves 2.88% and 2.81% to the chip, from its supply to
+chip and the block add. Of that, the block takes 0.14% on ``VDD`` and
+0.15% on ``VSS``, which leaves 2.86% and 2.85% to the chip, from its supply to
 the TopMetal1 straps, including the TopMetal1 between your vias. The
 block's own sign-off holds it to the whole 3%, so budget with the measured
 figures and not with that limit.
 
-On the bench's sustained workload the block draws 124.0 mW at the typical
-corner (sign-off of run 030): 94.5 mW internal, 29.5 mW switching and
-0.02 mW leakage, with 34.4 mW in the clock network and 35.9 mW in the
+On the bench's sustained workload the block draws 124.8 mW at the typical
+corner (sign-off of run 036): 94.9 mW internal, 29.9 mW switching and
+0.02 mW leakage, with 34.9 mW in the clock network and 35.9 mW in the
 memories. Sign-off computes power at the typical corner only, from a
 simulation without cell delays, so glitch power is not included.
 
 Leakage at each corner was computed with OpenSTA's ``report_power`` on the
-layout of run 030 after the ECO, in the session that writes that corner's
+layout of run 036 after the ECO, in the session that writes that corner's
 model, with its libraries and the default signal probability of 0.5, so
 state-dependent leakage is averaged. The models carry these figures.
 
 ======  =============  ==============================================
 corner  leakage (uW)   note
 ======  =============  ==============================================
-slow    100.6          1.08 V, 125 C
-typ     22.0           sign-off of run 030 gave 21.8 with the workload
-fast    49.2           cells at -40 C, memories at -55 C
+slow    102.4          1.08 V, 125 C
+typ     22.4           sign-off of run 036 gave 22.1 with the workload
+fast    50.0           cells at -40 C, memories at -55 C
 ======  =============  ==============================================
 
 Placement and chip-level work
 =============================
 
-The outline is 1,635.36 by 2,120.58 um in the LEF of run 030. The LEF
-obstructs Metal1 to Metal5 and TopMetal1 over the whole outline, so your
-routing can cross the instance only on TopMetal2. The bus pins are on
-Metal3 on the west and east edges, within the height of the central band.
-The APB pins are on Metal2 on the north edge and the clock, reset and scan
-pins on Metal2 on the south edge, both over the west column. The pin order
-file gives the edge, layer and offset of each pin.
+The outline is 1,617.12 by 2,105.46 um in the LEF of release 1.1 (run
+036). The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole
+outline, so your routing can cross the instance only on TopMetal2. The bus
+pins are on Metal3 on the west and east edges, within the height of the
+central band. The APB pins are on Metal2 on the north edge and the clock,
+reset and scan pins on Metal2 on the south edge, both over the west column.
+The pin order file gives the edge, layer and offset of each pin.
 
-The block's rows stop 10.08 um inside the west and east edges and 11.34 um
-inside the north and south edges, so no cell or well of the block lies
-within 10 um of the outline. The instance needs no placement halo for its
-own sake, and your cells can be placed up to the outline.
+The block's rows stop 0.96 um inside the west and east edges and 3.78 um
+inside the north and south edges, so that every west and east pin reaches
+its buffer with a stub of a few microns. Cells and wells of the block
+therefore lie up to 0.96 um from the outline. Keep your own cells and wells
+at the kit's spacing from the outline, as you would from any other cell.
+
+The block is filled. Its GDS holds active, poly and metal fill from Metal1
+to TopMetal1 inside the outline, drawn by the flow's fill stage from the
+kit's fill rules, and the block's DRC judges the kit's density rules on
+it. Do not fill over the instance on those layers. The LEF says so in a
+comment and in the macro property ``DENSITY_FILL``. TopMetal2 holds no
+shape of the block, so the chip's TopMetal2 grid and fill over the
+instance decide the die's TopMetal2 density. The SPEF and the Liberty
+models hold no fill capacitance, because the extraction reads the routed
+database and the fill is drawn in the stream alone. The release notes give
+a bound of its effect on timing.
 
 These are left to the chip:
 
-* TopMetal2, for the supply grid and for any signal that crosses the
-  instance.
-* Density fill. The GDS holds no metal or active fill, since the flow runs
-  without density fill, and the block's DRC run left the density rules out.
-  Fill the instance with the rest of the chip and check density there. The
-  SPEF and the Liberty models hold no fill capacitance.
-* Antennas at the boundary. The block's antenna check (sign-off of run 030)
+* TopMetal2, for the supply grid, for any signal that crosses the instance
+  and for its density fill.
+* Antennas at the boundary. The block's antenna check (sign-off of run 036)
   covers only the wires inside the outline. A net that crosses the outline
   is checked at the chip, where your wire joins the block's. Every signal
   pin of the LEF carries what its net reaches inside the block, as
   ``ANTENNAGATEAREA`` on inputs and ``ANTENNADIFFAREA`` on outputs, summed
-  from the LEF figures of the cells and SRAM pins on that net. In run 030 no
-  antenna diode sits on a port net, and ``apb_pwdata[24]`` to
+  from the LEF figures of the cells and SRAM pins on that net. In run 036 no
+  antenna diode sits on a signal port net, and ``apb_pwdata[24]`` to
   ``apb_pwdata[31]`` reach no gate and carry a gate area of 0. ``make
   handoff`` fails when a signal pin has no figure.
 

@@ -354,14 +354,15 @@ are in no chain, are not tested.
 Model comparison
 ================
 
-The Liberty models of the three corners are compared with the routed
-netlist that they stand for. You run the comparison, after the views, with::
+The Liberty models of the three corners, in mode ``func`` and in mode
+``shift``, are compared with the routed netlist that they stand for. You
+run the comparison, after the views, with::
 
     make model-compare
 
-For each corner, OpenSTA times ``mpt.v`` with that corner's SPEF and the
-functional constraints, and then a wrapper that holds only the corner's
-model under the same constraints. Both sides report each figure in ns from
+For each corner and mode, OpenSTA times ``mpt.v`` with that corner's SPEF
+and the mode's constraints, and then a wrapper that holds only the model of
+that corner and mode under the same constraints. Both sides report each figure in ns from
 the clock edge at the clock port.
 
 ========  ==============================================================
@@ -384,8 +385,10 @@ the models were written.
 ===============  ======================================  =========================================
 condition        data inputs                             outputs
 ===============  ======================================  =========================================
-``expected``     ``sg13g2_buf_4``, as in the             10 fF on the west and east buses, 20 fF
-                 constraints                             on APB and scan, as in the constraints
+``expected``     ``sg13g2_buf_4``, as in the             in mode ``func`` 10 fF on the west and
+                 constraints                             east buses and 20 fF on APB and scan, in
+                                                         mode ``shift`` 20 fF on every port, as in
+                                                         the constraints
 ``sharp_light``  50 ps slew                              5 fF
 ``slow_heavy``   1.8 ns slew                             250 fF
 ===============  ======================================  =========================================
@@ -403,8 +406,9 @@ when any of these is found:
   driven by ``sg13g2_buf_4`` as well.
 - A missing file or a line that can't be read.
 
-``make model-compare-fails`` plants five faults in copies of the typical
-model and its flat figures, and passes only when each of them is reported:
+``make model-compare-fails`` plants seven faults in copies of the typical
+models and their flat figures, and passes only when each of them is
+reported. In the functional model:
 
 - Clock-to-output of ``snap_out_tdata[5]`` 200 ps late.
 - Setup of ``snap_in_tdata[7]`` 200 ps high at the two slowest points of
@@ -412,6 +416,11 @@ model and its flat figures, and passes only when each of them is reported:
 - No ``max_transition`` on ``apb_psel``.
 - A ``max_capacitance`` of 1 fF on ``apb_pready``, below its 20 fF load.
 - A path from ``snap_in_tvalid`` to ``snap_out_tvalid`` in the flat figures.
+
+In the shift model:
+
+- Setup of ``scan_in[3]`` 200 ps low.
+- Clock-to-output of ``scan_out[6]`` 200 ps early.
 
 Results
 -------
@@ -469,8 +478,33 @@ What the comparison does not cover
   drives the pin alone. The input limits do include the channel.
 - The values of the limits and the leakage, which are only checked to be
   present.
-- Mode ``shift``, which has no model.
 - Sign-off's own extraction. Both sides use the views' SPEF.
+
+Edge input pins
+===============
+
+Each west and east input pin may load the facing instance's output with at
+most 3.5 fF, so that at least 6.5 fF of the 10 fF that the outputs are
+signed off to drive is left for the channel wire. ``make input-pins`` reads
+every functional and shift model and fails on any west or east input above
+3.5 fF, on a model without its load unit, and on a west or east pin of the
+pin order without its capacitance. It prints the worst pin of each model
+and the channel that the worst one leaves, in um of Metal3 at the
+platform's wire capacitance. ``make input-pins-fails`` raises
+``snap_in_tdata[5]`` to 3.6 fF in a copy of the typical model and passes
+only when the check reports that pin.
+
+TopMetal2
+=========
+
+The specification leaves TopMetal2 to the chip, so the block's stream holds
+no TopMetal2 and sign-off's density deck reads 0% for the kit's global
+TopMetal2 rule (TM2.c), which it judges over the block's outline alone.
+That rule is listed as open in the sign-off configuration with this reason.
+``make topmetal2`` stands in for it: it fails when the filled stream holds
+any shape on a TopMetal2 layer. ``make topmetal2-fails`` writes a stream
+with one TopMetal2 box in cell ``mpt`` and passes only when the check
+reports it.
 
 What is not tested
 ==================
