@@ -529,22 +529,22 @@ follows:
 
 ``make model-compare`` compares each shift model with the routed netlist in
 mode ``shift`` under the same three port conditions and allowance as the
-functional models. The figures below come from release 1.0's layout, the
-routed database after the ECO of run 032, which is run 030's layout. The
-functional figures are the same as run 030's. The worst figure of every
-corner and mode is the clock-to-output of ``err_out_data[29]`` under the
-slow and heavy condition.
+functional models. The figures below are from run 036 after its ECO. The
+worst figure of every corner and mode is a clock-to-output of
+``apb_prdata`` under the slow and heavy condition.
 
-======  ======  =======  =========  ==========  ==========  ==================
-corner  mode    figures  flat (ns)  model (ns)  difference  share of allowance
-======  ======  =======  =========  ==========  ==========  ==================
-slow    func      6,306      3.778       3.752      -0.027                 24%
-slow    shift     6,318      3.778       3.752      -0.027                 24%
-typ     func      6,306      2.714       2.686      -0.028                 34%
-typ     shift     6,318      2.714       2.686      -0.028                 34%
-fast    func      6,306      1.843       1.819      -0.024                 44%
-fast    shift     6,318      1.843       1.819      -0.024                 44%
-======  ======  =======  =========  ==========  ==========  ==================
+======  ======  =======  ===================  =========  ==========  ==========  ==================
+corner  mode    figures  figure               flat (ns)  model (ns)  difference  share of allowance
+======  ======  =======  ===================  =========  ==========  ==========  ==================
+slow    func      6,306  ``apb_prdata[7]``        2.168       2.157      -0.012                 18%
+slow    shift     6,318  ``apb_prdata[7]``        1.962       1.951      -0.010                 18%
+typ     func      6,306  ``apb_prdata[10]``       1.411       1.400      -0.012                 23%
+typ     shift     6,318  ``apb_prdata[10]``       1.411       1.400      -0.012                 23%
+fast    func      6,306  ``apb_prdata[7]``        0.906       0.894      -0.011                 23%
+fast    shift     6,318  ``apb_prdata[7]``        0.906       0.894      -0.011                 23%
+======  ======  =======  ===================  =========  ==========  ==========  ==================
+
+The slow shift figure is an earliest arrival, the others latest arrivals.
 
 ``make model-compare-fails`` plants faults in copies of both typical
 models. In the shift model, the setup of ``scan_in[3]`` is lowered by

@@ -425,6 +425,14 @@ In the shift model:
 Results
 -------
 
+On the layout of run 036 after the ECO, all 6,306 figures of each
+functional model and all 6,318 of each shift model agreed, every pin met
+its limit, and all seven planted faults were reported. The worst figure
+of every corner and mode was a clock-to-output of ``apb_prdata`` under
+``slow_heavy``, 10 to 12 ps apart and at most 23% of its allowance (the
+integration notes give them). The table below breaks down run 030's
+functional figures by arc class, which was not repeated for run 036.
+
 On the layout of run 030 after the ECO, all 6,306 figures of each corner
 agreed (2,102 under each condition), no port-to-port path was found on
 either side, every pin met its limit, and all five planted faults were
@@ -451,7 +459,8 @@ fast    clock to output, earliest       ``err_out_data[29]`` rise  slow_heavy   
 
 With the inputs buffered at their pins, the check figures agree within
 2 ps. ``err_out_data[29]`` has a long wire inside the block (56 fF at the
-typical corner), which the model lumps into the pin's capacitance.
+typical corner) in run 030, which the model lumps into the pin's
+capacitance. In run 036 its buffer sits at the pin.
 
 The models of the previous scheme had one scalar value per check arc. Run
 against the same flat figures, they agreed under ``expected`` and

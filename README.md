@@ -12,7 +12,7 @@ weight memory.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run 030 after the ECO (commit 8206197), drawn by `make
+Routed layout of run 036 after the ECO (release 1.1), drawn by `make
 picture`: banks 0 to 2 in the north stack, banks 3 to 5 and the weight
 memory in the south stack, each with its capture registers packed in front
 of its pins. Registers are coloured by unit: lanes (blue), scheduler
@@ -21,74 +21,93 @@ chain (purple), host side (pink). Other cells are grey.
 
 ## Targets and results
 
-The design is signed off and released as 1.0 (commit 7990509, release notes
-in `doc/release-1.0.rst`). Run 030 is `make signoff SIGNOFF_ARGS=--record`
-on 8 threads at commit 8206197 (record `runs/030-closure-build.rst`). Its
-sign-off run ended in SIGNOFF PASS with 28 checks passed, and every own
-check passed on the same build. Its stages up to the second ECO round
-come from a clean clone of commit e0625ce, since they read nothing that
-8206197 changed, and it ran the third ECO round and everything after it.
-`runs/signoff.csv` holds its figures, and `signoff/pending` is empty. Two
-`signoff run --release` runs on run 030's layout ended in SIGNOFF PASS,
-the second with the lock compared (30 checks passed). Runs 032 and 033,
-`make signoff` from two clean clones of commit 7990509, ended in
-SIGNOFF PASS with every own check passed, and gave run 030's layout and
-figures again. The figures below are from run 030.
+Release 1.1 is commit 1f0b13c (release notes in `doc/release-1.1.rst`),
+built as run 036 on
+8 threads: `make eco` from a clean clone of commit fe1d49e, then, in the
+same checkout at commit 1f0b13c, `make signoff MPT_RUN=036
+SIGNOFF_ARGS=--record` (record `runs/036-release-1.1-build.rst`). It adds
+density fill, buffers at every west and east pin, and Liberty models of
+mode `shift` to release 1.0 (commit 7990509, `doc/release-1.0.rst`). The
+repository holds no tags, so a release is named by its commit. Release
+1.1 is not signed off: its sign-off run ended in SIGNOFF OPEN with 28 checks passed and one item open, the kit's global TopMetal2 density rule (TM2.c), which the sign-off command judges over the block alone (a `tool:` row, see Status), and the own insertion check missed its limit by 47 ps. `runs/signoff.csv` holds the figures of
+run 036. The figures below are from run 036 and count no fill capacitance,
+because sign-off extracts the routed database and the fill exists in the
+stream alone (see Status for the bound).
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
-| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.339 ns at slow, TNS 0 | sign-off | met |
-| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.116 ns at fast, +0.196 ns at typical, +0.277 ns at slow | sign-off | met |
-| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | hold +0.116 ns at fast, removal +0.148 ns at fast | sign-off | met |
-| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.532 ns and 0.527 ns at slow | `make insertion` on sign-off's extraction | met |
-| clock pin slew | <= 150 ps at typical | 70.43 ps worst of 9,966 register clock pins | sign-off `clocks` | met |
+| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.236 ns at slow, TNS 0 | sign-off | met |
+| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.091 ns at fast, +0.168 ns at typical, +0.230 ns at slow | sign-off | met |
+| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | hold +0.091 ns at fast, setup +19.577 ns at slow | sign-off | met |
+| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.747 ns and 0.474 ns at slow | `make insertion` on sign-off's extraction | insertion missed by 47 ps |
+| clock pin slew | <= 150 ps at typical | 108.82 ps worst of 9,966 register clock pins | sign-off `clocks` | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical` | met |
+| west and east input pins | at most 3.5 fF each in every model, so that 6.5 fF of the outputs' 10 fF is left for the channel | 2.5 to 2.7 fF at typical, 2.9 fF worst (fast), so 7.1 fF (39 um of Metal3) is left for the channel | `make input-pins` | met |
 | snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench goals | met |
 | error pass-through | <= 3 cycles | 2 cycles | bench goals | met |
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench goals | met |
 | 16-bin evaluation | < 1,600 cycles | 1,037 cycles at full load | bench goals | met |
-| static IR drop | <= 3% per rail | 0.19% (2.26 mV) worst, fed at the TopMetal1 pins, at 124.0 mW | sign-off `ir` | met inside the block |
-| timing models | within 3% or 50 ps of the netlist | 6,306 figures a corner within their allowance at slow, typical and fast, under three port conditions (sharp and light, slow and heavy, the expected drivers and loads), pin limits met; the check arcs are measured on the same netlist (integration notes) | `make model-compare` | met |
-| outline | 1.3 tall to 1 wide, 52% at the start | 1,615.20 x 2,097.90 um core, 52.0% at the start; die 3,467,912 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | met |
+| static IR drop | <= 3% per rail | 0.15% (1.77 mV) worst, fed at the TopMetal1 pins, at 124.8 mW | sign-off `ir` | met inside the block |
+| timing models | within 3% or 50 ps of the netlist | 6,306 figures a corner in mode `func` and 6,318 in mode `shift` within their allowance at slow, typical and fast, under three port conditions, pin limits met; worst 23% of the allowance (`apb_prdata` clock-to-output, 11 to 12 ps); the check arcs are measured on the same netlist (integration notes) | `make model-compare` | met |
+| outline | 1.3 tall to 1 wide, 52% at the start | 1,615.20 x 2,097.90 um core, 52.0% at the start; die 1,617.12 x 2,105.46 um, 3,404,781 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | met |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check | met |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | floorplan check, sign-off `routing` | met |
-| scan | full scan, 8 chains, gated clocks | 8 chains (7 on clk, 1 on pclk) shift correctly on the routed netlist | `make scan-shift` | met for shift |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified; no TopMetal2 shape | floorplan check, sign-off `routing`, `make topmetal2` | met |
+| scan | full scan, 8 chains, gated clocks | 8 chains (7 on clk, 1 on pclk) shift correctly on the routed netlist of run 036 | `make scan-shift` | met for shift |
 | control outputs after reset | none unknown in a four-state simulation | none unknown in 400 cycles after reset | `make fourstate`, elaborated RTL | met on RTL |
 | netlist against RTL | proved, or random cycles where unproved | matched to the RTL (6 of 6 items), with `scan_en` and `test_mode` at 0 and the scan outputs left out | sign-off `rtl` | met |
-| DRC and LVS | no violation | DRC 0 violations (density not checked), LVS clean | sign-off `drc`, `lvs` | met |
+| DRC and LVS | no violation | DRC with the kit's density rules: 1 rule open, TM2.c (TopMetal2 0% against 25%, left to the chip), every other rule met, LVS clean | sign-off `drc`, `lvs` | open (tool) |
 | cells | about 32,000 | 64,656 logic cells (L = 6) | sign-off `size` | over the estimate; inside the sign-off size bar |
 
 ## Status
 
-Closed in run 030: clock pin slew (70.43 ps, run 026: 297.02 ps), after
-the tree step kept buffers that drive registers beside them, and a setup
-miss of 37 ps that run 028's second ECO round left on one path into the
-weight store, after the ECO gained a third round (records
-`runs/028-setup-miss-after-the-second-eco-round.rst` and
-`runs/030-closure-build.rst`). Every other target stayed met.
+Closed in run 036: every west and east input pin now drives one buffer at
+its pin and every output is driven from its pin (runs
+`runs/035-edge-pin-buffers-trial.rst` and `runs/036-release-1.1-build.rst`),
+the block is filled and its DRC judges density, and the shift models are
+built and compared at every corner.
 
-Open: nothing. Runs 032 and 033 show that one clean clone reproduces run
-030 (same netlist and DEF after every stage, and every sign-off figure
-equal except the RTL simulation time).
+Open:
 
-Figures that moved by more than 50 ps from run 026: clock pin slew
-(-227 ps), skew (+55 ps), mean `clk` arrival at slow (+93 ps), func setup
-at typical (+111 ps), shift setup at slow (+215 ps) and func recovery at
-slow (+491 ps), for the causes in run 030's record.
+- `insertion`: 2.747 ns against 2.7 ns at slow. The gated trees of the
+  ingest entries, the scheduler's held sample and the evaluation unit's
+  weight rows arrive at 2.73 to 2.75 ns, about 0.2 ns later than in run
+  030, after the edge pin buffers and the smaller core margin moved the
+  placement. The cause inside the tree is not traced yet.
+- `mpt:drc:rule/TM2.c` (tool): the density deck judges the kit's global
+  TopMetal2 density over the block's outline, while the specification
+  leaves TopMetal2 to the chip, so the block's stream reads 0%. `make
+  topmetal2` stands in and passes.
+
+`signoff run --release` was not run, because it allows no open item.
+
+Fill and timing: `make fill-timing` on run 036 draws the metal filler as
+grounded wires in a copy of the database and repeats sign-off's
+extraction and timing. Grounded filler couples more than floating filler,
+so this is a bound. Func setup at slow goes from +0.236 to +0.102 ns, hold
+at fast from +0.091 to +0.087 ns, and insertion from 2.747 to 2.891 ns
+(skew 0.474 to 0.525 ns).
+
+Figures that moved by more than 50 ps from run 030 (release 1.0): func
+setup at slow (-103 ps), typical (-303 ps) and fast (-208 ps), shift setup
+at slow (+414 ps), typical (+122 ps) and fast (+83 ps), insertion (+215
+ps), skew (-53 ps) and the mean `clk` arrival (+150 ps at slow, +98 ps at
+typical, +70 ps at fast). Hold
+moved by at most 47 ps in mode `func`, and by 82 ps in mode `shift` at slow
+(+0.311 to +0.230 ns). The register clock pin slew rose from 70.43 to 108.82
+ps. All follow from the new placement around
+the edge buffers and the smaller margin, with a clock tree rebuilt on it.
 
 Weaknesses that no check catches: the Liberty check arcs are measured on the
 same netlist and SPEF that the model comparison uses, so that comparison is
 not independent for setup and hold; one mutant survives (`served[4]`),
 which by the plan's pair schedule no test at the ports can catch
-(verification notes, Mutants). A stricter antenna reading of run 030's
-GDS, which counts a driver's diffusion only on the layers that already
-join it, found one net at a ratio of 200.67 against 200, inside the margin
-that the sign-off command's notes on this kit allow (run 030's record).
-The integration notes carry run 030's figures.
+(verification notes, Mutants). The stricter antenna reading was run on
+release 1.0's GDS only (run 030's record), not on run 036's. The
+integration notes carry run 036's figures where they name run 036, and
+run 030's elsewhere.
 
-Not covered by a check: glitch power, density fill (the DRC run leaves
-density out), and shift timing of the Liberty models (there is no shift
-model; the integration notes give a table of shift timing at the pins).
+Not covered by a check: glitch power, and fill capacitance in the signed
+timing (bounded above).
 
 ## Layout of the repository
 
@@ -114,7 +133,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME`, the IHP SG13G2 kit in `$PDK_ROOT`,
 OpenROAD and OpenSTA, Yosys with its built-in `read_slang`, KLayout,
 Verilator 5, Icarus Verilog 13 or later (the scan shift simulation refuses
 version 12, whose kit models leave nets undriven), and NumPy in
-`$PYTHON_EXE` for the layout picture.
+`$PYTHON_EXE` for the layout picture, and the `klayout` module in
+`$PYTHON_EXE` for the TopMetal2 check.
 
 ## Use
 
@@ -125,9 +145,13 @@ version 12, whose kit models leave nets undriven), and NumPy in
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | the flow to the routed layout and GDS |
 | `make eco` | the ECO on the routed layout in three rounds, each on sign-off's extraction of the layout before it |
+| `make fill` | density fill of the stream after the ECO, from the kit's fill rules, in `build/flow/results/ihp-sg13g2/mpt/fill` |
+| `make fill-timing` | a bound of the fill's effect on timing: sign-off's extraction and timing with the metal filler as grounded wires in a copy of the database, against the unfilled database |
 | `make signoff` | the flow, the ECO, every own check and the full `signoff` run, from a clean checkout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the build) |
-| `make views` | LEF, GDS, netlist, Liberty and SPEF at three corners, and SDC of both modes, in `build/views` |
-| `make model-compare` | the Liberty models against the routed netlist at every corner (`make model-compare-fails` shows a planted arc error is found) |
+| `make views` | LEF, filled GDS, netlist, Liberty models of modes `func` and `shift` and SPEF at three corners, and SDC of both modes, in `build/views` |
+| `make model-compare` | the Liberty models of both modes against the routed netlist at every corner (`make model-compare-fails` shows that seven planted faults are found) |
+| `make input-pins` | every west and east input pin at most 3.5 fF in every model, and the channel wire that the worst pin leaves (`make input-pins-fails` shows a pin over the limit is found) |
+| `make topmetal2` | no TopMetal2 shape in the filled stream (`make topmetal2-fails` shows a TopMetal2 box is found) |
 | `make scan-shift` | a shift through every scan chain of the routed netlist (`make scan-shift-fails` shows broken chains are found) |
 | `make fourstate` | four-state reset simulation in Icarus (`make fourstate-fails` shows that a run without reset fails) |
 | `make insertion` | clock insertion delay and skew at the slow corner over every register and memory clock pin, on sign-off's extraction of the layout after the ECO |
