@@ -103,8 +103,7 @@ not independent for setup and hold; one mutant survives (`served[4]`),
 which by the plan's pair schedule no test at the ports can catch
 (verification notes, Mutants). The stricter antenna reading was run on
 release 1.0's GDS only (run 030's record), not on run 036's. The
-integration notes carry run 036's figures where they name run 036, and
-run 030's elsewhere.
+integration notes carry run 036's figures.
 
 Not covered by a check: glitch power, and fill capacitance in the signed
 timing (bounded above).
