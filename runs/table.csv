@@ -34,3 +34,4 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 033,7990509,"make signoff, second clean clone of the release beside run 032; same verdict, layout and figures",64656,1615 x 2098,52.0,63.4,+0.339 (sign-off func slow),0,+0.116 (sign-off func fast),0,0,1476072,030-closure-build.rst
 035,fe1d49e (edge pin buffers on 4fc9dee),"make floorplan place check-floorplan cts grt; every west and east pin within 2.8 um of its buffer, floorplan check passed",,1615 x 2098,52.0,58,-0.15 (global route estimate),-0.22,,0,not run,,035-edge-pin-buffers-trial.rst
 036,fe1d49e to eco3; 1f0b13c from fill,"make eco from a clean clone, then make signoff --record at 1f0b13c (release 1.1); SIGNOFF OPEN, TM2.c open (tool); insertion 2.747 ns missed, skew 0.474 ns",64656,1615 x 2098,52.0,63.7,+0.236 (sign-off func slow),0,+0.091 (sign-off func fast),0,1 (TM2.c),1488628,036-release-1.1-build.rst
+037,71971db,"make eco from a clean clone; make insertion 2.747 ns and skew 0.474 ns, as run 036; clock paths traced on sign-off extraction; drc with density on the first ECO round's filled layout: TM2.c only (tool)",64656,1615 x 2098,52.0,,not run,,not run,,1 (TM2.c),,037-clock-insertion-trace.rst

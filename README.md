@@ -68,15 +68,22 @@ built and compared at every corner.
 
 Open:
 
-- `insertion`: 2.747 ns against 2.7 ns at slow. The gated trees of the
-  ingest entries, the scheduler's held sample and the evaluation unit's
-  weight rows arrive at 2.73 to 2.75 ns, about 0.2 ns later than in run
-  030, after the edge pin buffers and the smaller core margin moved the
-  placement. The cause inside the tree is not traced yet.
+- `insertion`: 2.747 ns against 2.7 ns at slow (run 036). Run 037
+  traced it on sign-off's extraction (`runs/037-clock-insertion-trace.rst`).
+  The weight rows' gated trees reach registers spread over about 1,000 by
+  600 um and arrived at 2.798 ns before the ECO, and the first ECO round's
+  balance step then padded about 1,000 earlier sinks (ingest entries, the
+  scheduler's held sample, crossbar, lane stage gates) up to 0.05 ns short
+  of them, with 0.38 to 0.69 ns of pads on their paths. To remove both causes,
+  the balance must pad no branch past the ECO's 2.6 ns target, and the
+  weight rows' trees need a shorter way to their far registers. Neither
+  fix is built yet.
 - `mpt:drc:rule/TM2.c` (tool): the density deck judges the kit's global
   TopMetal2 density over the block's outline, while the specification
   leaves TopMetal2 to the chip, so the block's stream reads 0%. `make
-  topmetal2` stands in and passes.
+  topmetal2` stands in and passes. Run 037 repeated the density DRC with
+  sign-off 1.6d on a filled layout of the same design, with the same
+  verdict.
 
 `signoff run --release` was not run, because it allows no open item.
 
