@@ -85,7 +85,7 @@ module mpt_apb_bridge (
 
   // Decide on the access phase
   assign access = state == IDLE && apb_psel && apb_penable && settled;
-  assign status_read = !apb_pwrite && apb_paddr == BRIDGE_STATUS_ADDRESS;
+  assign status_read = !apb_pwrite && apb_paddr[11:2] == BRIDGE_STATUS_ADDRESS[11:2];
   assign answer_here = access && (status_read || !core_up_synced);
   assign raise_request = access && !answer_here && core_idle_synced && !acknowledge_synced;
 

@@ -1,7 +1,11 @@
 // Error chain with local queue
+//
+// The whole chain is reset synchronously by port_rst_n, which falls and rises
+// on clk edges, so err_in_ready and err_out_valid change only after a rising
+// clk edge, and no word is accepted into a skid buffer or queue in reset.
 module mpt_error_chain (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        port_rst_n,
   input  logic        scan_en,
 
   // west edge
@@ -72,8 +76,8 @@ module mpt_error_chain (
     assign skid_entry[index] = stored;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       skid_count <= 2'd0;
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
@@ -113,8 +117,8 @@ module mpt_error_chain (
     assign queue_entry[index] = stored;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       queue_count <= 5'd0;
       queue_write_pointer <= 4'd0;
       queue_read_pointer <= 4'd0;
@@ -147,8 +151,8 @@ module mpt_error_chain (
     err_out_data <= take_skid ? skid_head : queue_head;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       err_out_valid <= 1'b0;
       last_was_queue <= 1'b0;
     end else begin

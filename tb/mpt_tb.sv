@@ -93,6 +93,8 @@ module mpt_tb;
   longint cycle = 0;
   longint pcycle = 0;
   longint core_release = NEVER;
+  longint previous_release = NEVER;
+  longint reset_fall = 0;
   longint apb_release = NEVER;
   bit     checking = 1'b0;
   longint watchdog_cycles = 30000;
@@ -426,10 +428,11 @@ module mpt_tb;
     edge_index = cycle - core_release + 1;
 
     if (checking) begin
-      // hold the ports low in reset
-      if (rst_n !== 1'b1) begin
+      // Hold the ports low in reset. They fall after edge 3 after rst_n
+      // falls, so they are low when sampled at edge 4 and later.
+      if (rst_n !== 1'b1 && cycle - reset_fall >= 4) begin
         if (snap_out_tvalid !== 1'b0 || err_out_valid !== 1'b0 || err_in_ready !== 1'b0) begin
-          fail($sformatf("ports not held low in rst_n at cycle %0d", cycle));
+          fail($sformatf("ports not held low in rst_n at edge %0d after it fell", cycle - reset_fall));
         end
       end
 
@@ -521,7 +524,10 @@ module mpt_tb;
     snap_in_tvalid = 1'b1;
     snap_in_tdata = data;
     snap_in_tuser = user;
-    if (rst_n === 1'b1 && sample >= core_release + 2) begin
+    // The ports still repeat the snapshot sampled at edge 1 after rst_n
+    // falls, and none after it.
+    if ((rst_n === 1'b1 && sample >= core_release + 2)
+        || (rst_n !== 1'b1 && sample == reset_fall + 1 && sample >= previous_release + 2)) begin
       expect_data.push_back(data);
       expect_user.push_back(user);
       expect_cycle.push_back(sample);
@@ -623,6 +629,14 @@ module mpt_tb;
       1: err_out_ready = ($urandom_range(1, 100) <= ready_percent);
       default: err_out_ready = 1'b0;
     endcase
+  end
+
+  // The edge outputs change only on a rising clk edge, in reset too, since
+  // the facing instance samples them as clk-timed inputs
+  always @(snap_out_tdata, snap_out_tuser, snap_out_tvalid, err_out_data, err_out_valid, err_in_ready) begin
+    if (checking && $realtime != last_clk_rise) begin
+      fail($sformatf("edge outputs changed %0.3f ns after the clk edge of cycle %0d", $realtime - last_clk_rise, cycle));
+    end
   end
 
   // Keep the east outputs and err_in_ready steady while inputs change
@@ -934,11 +948,16 @@ module mpt_tb;
   task automatic assert_core_reset();
     @(negedge clk);
     rst_n = 1'b0;
+    reset_fall = cycle;
+    previous_release = core_release;
     core_release = NEVER;
     reset_model();
-    expect_data.delete();
-    expect_user.delete();
-    expect_cycle.delete();
+    // snapshots sampled up to edge 1 after the fall still leave on snap_out
+    while (expect_cycle.size() > 0 && expect_cycle[expect_cycle.size() - 1] > reset_fall + 1) begin
+      void'(expect_data.pop_back());
+      void'(expect_user.pop_back());
+      void'(expect_cycle.pop_back());
+    end
     foreign_words.delete();
     foreign_cycle.delete();
     eval_low.delete();
@@ -1614,6 +1633,10 @@ module mpt_tb;
     apb_refused(1'b0, ADDR_STATUS, 32'h0, "STATUS read in rst_n");
     apb_refused(1'b0, cov_address(1, 1), 32'h0, "covariance read in rst_n");
     expect_register(ADDR_BRIDGE_STATUS, 32'h1, "BRIDGE_STATUS in rst_n");
+    // the two low address bits are ignored
+    for (int offset = 1; offset < 4; offset++) begin
+      expect_register(ADDR_BRIDGE_STATUS + 12'(offset), 32'h1, $sformatf("BRIDGE_STATUS at 0x%03h in rst_n", ADDR_BRIDGE_STATUS + 12'(offset)));
+    end
     wait_cycles(20);
 
     // Release with snapshots at edges 1, 2 and 3, a western word waiting and
