@@ -38,7 +38,7 @@ ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails
 # Full sign-off from a clean checkout, with the project's own checks
 # Every own check runs even when another fails, beside the sign-off run, so
 # that one build lists every miss. Their log is printed after the sign-off
-# run ends. The exit status is the own checks'.
+# run ends. The target fails when the sign-off run or an own check fails.
 OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails \
   input-pins input-pins-fails topmetal2 topmetal2-fails handoff handoff-fails bank-collision-fails
 .PHONY: own-checks
@@ -49,9 +49,11 @@ SIGNOFF_ARGS ?=
 signoff: eco fill
 	@$(MAKE) --no-print-directory -k own-checks > build/own-checks.log 2>&1 & checks=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_ARGS) -D base=$(FLOW_RESULTS) -D results=$(ECO_RESULTS) -D fill=$(FILL_RESULTS); \
-	wait $$checks; status=$$?; \
+	signoff_status=$$?; \
+	wait $$checks; checks_status=$$?; \
 	echo "own checks, from build/own-checks.log:"; cat build/own-checks.log; \
-	exit $$status
+	echo "sign-off run exit status $$signoff_status, own checks exit status $$checks_status"; \
+	test $$signoff_status -eq 0 && test $$checks_status -eq 0
 
 # ECO on the routed layout, in three rounds with sign-off's extracted parasitics
 # Each round reroutes the layout, so each later round repairs what the wires

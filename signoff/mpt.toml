@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 base = "build/flow/results/ihp-sg13g2/mpt/base"
-results = "build/flow/results/ihp-sg13g2/mpt/eco"
+results = "build/flow/results/ihp-sg13g2/mpt/eco3"
 fill = "build/flow/results/ihp-sg13g2/mpt/fill"
 
 [files]
