@@ -163,12 +163,20 @@ set estimate $::mpt_clock_estimate
 set rounds [expr {$estimate ? 3 : 1}]
 set root [[$block findBTerm clk] getNet]
 set ::mpt_padded_cells 0
+
+# Pad no branch beyond the ceiling, when one is set
+# Without it, each branch is padded up to 0.05 ns short of the latest sink,
+# so that one late branch raises about a thousand others to its arrival.
+set ceiling 1e9
+if {[info exists ::mpt_balance_ceiling]} {
+  set ceiling $::mpt_balance_ceiling
+}
 for {set round 0} {$round < $rounds} {incr round} {
   mpt_sink_arrivals $estimate
   lassign [mpt_subtree $root] earliest latest
   puts [format "mpt clock balance: round %d, sinks from %.3f to %.3f ns, skew %.3f ns" $round $earliest $latest [expr {$latest - $earliest}]]
   set ::mpt_padded_nets 0
-  mpt_balance $root 0.0 [expr {$latest - $window}] $latest $stage_delay $max_stages $delay_cell
+  mpt_balance $root 0.0 [expr {$latest - $window}] [expr {min($latest, $ceiling)}] $stage_delay $max_stages $delay_cell
   puts "mpt clock balance: round $round, $::mpt_padded_nets nets padded, $::mpt_padded_cells $delay_cell cells in all"
   if {$::mpt_padded_nets == 0} {
     break

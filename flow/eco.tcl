@@ -47,7 +47,10 @@ if {$round == 1} {
   # Balance the clock tree on the extracted wires
   # The tree step balanced it on a placement estimate, which misses the
   # detours around the memories.
+  # No branch is padded beyond the insertion delay target, so that a late
+  # branch does not pull every other branch up to its own arrival.
   set ::mpt_skew_window $::env(MPT_ECO_SKEW_WINDOW)
+  set ::mpt_balance_ceiling $::env(MPT_ECO_INSERTION_TARGET)
   set ::mpt_clock_estimate 0
   source flow/clock_balance.tcl
 

@@ -52,10 +52,30 @@ foreach inst [$block getInsts] {
 }
 
 # Find synchronizer stages
-# A first stage takes its D from a flop on the other clock, or from a constant
-# in a reset synchronizer, and its Q feeds exactly one flop of the same clock.
-# The stages stay together in one chain, first stage first, so that no chain
-# can end on a first stage.
+# A first stage takes its D from a flop on the other clock, from a constant in
+# a reset synchronizer, or from a reset port through buffers in the edge
+# ports' reset synchronizer, and its Q feeds exactly one flop of the same
+# clock. The stages stay together in one chain, first stage first, so that no
+# chain can end on a first stage.
+proc mpt_from_reset_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] in $::env(MPT_RESET_PORTS)}]
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match "sg13g2_buf*" [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc mpt_next_stage {inst flops} {
   set loads {}
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
@@ -76,7 +96,7 @@ proc mpt_next_stage {inst flops} {
 set segments {}
 set later_stages {}
 dict for {inst root} $flops {
-  set foreign 0
+  set foreign [mpt_from_reset_port [[$inst findITerm D] getNet]]
   foreach iterm [[[$inst findITerm D] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
