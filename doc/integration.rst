@@ -179,8 +179,9 @@ Clock insertion delay
 Balance the ``clk`` pins of the eight instances to one another. The port
 budgets of the snapshot bus and the error chain count from the mean clock
 arrival at each instance's registers, so skew between the ``clk`` pins of
-two neighbours comes out of the time left for the channel wire between
-them.
+two neighbours adds to the time that each boundary needs. Time each
+boundary with the timing models' clock-to-output and setup (section
+Chaining).
 
 The table gives the clock arrival at the register clock pins of ``clk``,
 from the ``clk`` pin, in run 036 after its ECO. The mean is sign-off's
@@ -209,9 +210,13 @@ it.
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a two-flop
-synchronizer in their own clock domain, so the clock must run when the reset
-is released. Hold ``test_mode`` and ``scan_en`` at 0 in functional
+Both resets are asserted asynchronously in the core and released through a
+two-flop synchronizer in their own clock domain. The error chain and the
+snapshot port registers take ``rst_n`` through a second two-flop
+synchronizer as a synchronous reset, so the edge outputs fall after the
+third ``clk`` edge after ``rst_n`` falls and change only on ``clk`` edges.
+``clk`` must therefore run while ``rst_n`` is low, for at least three
+cycles, and when it is released. Hold ``test_mode`` and ``scan_en`` at 0 in functional
 operation, because ``test_mode`` bypasses the synchronizers. Each instance
 synchronizes ``rst_n`` itself, so instances released by one chip reset can
 leave reset one ``clk`` cycle apart.
@@ -229,17 +234,17 @@ the bench checks. The outputs without a reset are read from the RTL.
      - while the reset is low
      - after release
    * - ``snap_out_tvalid``
-     - low (``rst_n``)
+     - low from ``clk`` edge 3 after ``rst_n`` falls
      - repeats ``snap_in_tvalid`` 2 cycles later, from the snapshot sampled
        at ``clk`` edge 3
    * - ``snap_out_tdata``, ``snap_out_tuser``
      - keep their last value, no reset
      - meaningful only while ``snap_out_tvalid`` is high
    * - ``err_in_ready``
-     - low (``rst_n``)
+     - low from ``clk`` edge 3 after ``rst_n`` falls
      - high after ``clk`` edge 3, so the first word is taken at edge 4
    * - ``err_out_valid``
-     - low (``rst_n``)
+     - low from ``clk`` edge 3 after ``rst_n`` falls
      - first word offered no earlier than ``clk`` edge 4
    * - ``err_out_data``
      - keeps its last value, no reset
@@ -267,11 +272,14 @@ and memory accesses are refused until ``READY``. After every ``rst_n``, poll
 ``BRIDGE_STATUS`` and then ``STATUS.READY``, and write ``CTRL`` and the
 weights again.
 
-The reset also reaches the chain. The instance stops repeating snapshots
-while ``rst_n`` is low, so the instances east of it see none for that time.
-The error words in its skid buffer, queue and output register are lost. Its
-western neighbour sees ``err_in_ready`` low and keeps its words, and that
-neighbour's evaluation waits once its own queue is full.
+The reset also reaches the chain, on ``clk`` edges only, so the running
+neighbours sample the reset instance's edge outputs like any other
+``clk``-timed input. The instance repeats the snapshot sampled at the first
+edge after ``rst_n`` falls and none after it, so the instances east of it
+see none while it is in reset. The error words in its skid buffer, queue
+and output register when its ports fall after edge 3 are lost. From then
+its western neighbour sees ``err_in_ready`` low and keeps its words, and
+that neighbour's evaluation waits once its own queue is full.
 
 A reset of ``presetn`` alone leaves the core running with its configuration,
 and the snapshot bus and the error chain carry on. An access that the bridge
@@ -314,7 +322,13 @@ then lowers ``err_in_ready``. The stall passes west one instance at a time,
 and each evaluation waits when its queue is full. No word is dropped.
 
 Both buses are timed with 3.0 ns of input and output delay at each instance
-edge, which leaves about 1.5 ns for the channel wire between two instances.
+edge. These budgets alone leave no time for the channel wire: the output
+delay lets an instance use about 4.3 ns from its clock to its east pin, and
+the input delay lets the next one use as much from its west pin to its
+register, 1.5 ns more than the 7.518 ns cycle together. The chain closes
+because the port paths are shorter than their budgets, so time each
+boundary with the timing models' clock-to-output of one instance, the
+channel wire and the setup of the next.
 
 APB
 ===

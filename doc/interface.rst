@@ -14,7 +14,7 @@ Ports
 port                   dir    width   edge    function
 =====================  =====  ======  ======  =======================================================
 ``clk``                in     1       south   core clock, 133 MHz
-``rst_n``              in     1       south   core reset, active low, asynchronous assertion
+``rst_n``              in     1       south   core reset, active low, asynchronous assertion in the core
 ``scan_en``            in     1       south   scan shift enable
 ``test_mode``          in     1       south   test mode, bypasses the reset synchronizers
 ``scan_in``            in     8       south   scan chain inputs
@@ -55,8 +55,12 @@ configuration and whether or not the bin is owned. ``snap_out_tdata`` and
 A snapshot is *owned* when its bin number's low three bits equal
 ``CTRL.BIN_SELECT``. An owned snapshot is *accepted* into the two-entry
 snapshot buffer when ``CTRL.ENABLE`` and ``STATUS.READY`` are both 1 and the
-buffer has room. An owned snapshot that finds the buffer full while
-``ENABLE`` and ``READY`` are 1 is dropped and counted in ``DROP_COUNT``.
+buffer has room. The pair scheduler takes the oldest buffered snapshot one
+cycle after it was accepted, but no sooner than 8 cycles after it took the
+previous one, and the freed entry takes a new snapshot from the next cycle.
+An owned snapshot that finds both entries full while ``ENABLE`` and
+``READY`` are 1, in the cycle of a take too, is dropped and counted in
+``DROP_COUNT``.
 The block sustains one owned snapshot every 8 cycles with all lanes
 enabled, or with any five of six (six of seven) lanes, without a drop.
 
@@ -126,8 +130,10 @@ address   name               access  fields
 0xF20     ``BRIDGE_STATUS``  RO      0 ``CORE_IN_RESET``, answered by the bridge itself
 ========  =================  ======  ==================================================================
 
-Unlisted bits read as zero and are ignored on writes. All registers reset to
-zero except ``LANE_ENABLE``.
+Unlisted bits read as zero and are ignored on writes. Writes to ``STATUS``
+and ``BRIDGE_STATUS`` are accepted and change nothing (in core reset the
+Resets rule still refuses them). All registers reset to zero except
+``LANE_ENABLE``.
 
 ``CTRL``
     ``ENABLE`` lets owned snapshots into the buffer. ``BIN_SELECT``,
@@ -150,7 +156,9 @@ zero except ``LANE_ENABLE``.
     ends. Further starts while one is pending are merged
     into it. The pending evaluation begins when the running one has written
     its last word into the queue. Automatic starts from ``EVAL_INTERVAL``
-    follow the same rule.
+    follow the same rule. ``BUSY`` is 1 from the start of an evaluation until
+    its last word is written into the queue; its words may still be in the
+    queue or the chain when ``BUSY`` falls.
 
 ``EVAL_INTERVAL``
     When not zero, an evaluation starts after every ``EVAL_INTERVAL``
@@ -162,7 +170,7 @@ zero except ``LANE_ENABLE``.
     update, into the capture window, and sets ``STATUS.CAPTURE_BUSY`` until
     the copy is done. A ``CAPTURE`` write or a capture window read while
     ``CAPTURE_BUSY`` is 1 is refused. Reading ``CAPTURE`` returns the bin of
-    the last capture.
+    the last accepted ``CAPTURE`` write, also while that capture runs.
 
 ``WEIGHT_COMMIT``
     A weight write sets the written flag of that weight and records its bin
@@ -223,13 +231,21 @@ Resets
 
 Each domain can be reset alone.
 
-While ``rst_n`` is low, the core holds ``snap_out_tvalid``, ``err_out_valid``
-and ``err_in_ready`` low and accepts nothing. Its registers, counters,
-queues and buffers return to their reset values. The bridge sees the core's
-reset through a synchronizer and answers every access at once with
-``apb_pslverr``, except reads of ``BRIDGE_STATUS``, which return
-``CORE_IN_RESET`` = 1. An access that was already handed to the core when
-``rst_n`` fell is answered with ``apb_pslverr``.
+When ``rst_n`` falls, the core's registers, counters, queues and buffers
+return to their reset values at once, except the error chain and the
+snapshot port registers, which follow ``rst_n`` on ``clk`` edges only:
+``snap_out_tvalid``, ``err_out_valid`` and ``err_in_ready`` fall after the
+third rising ``clk`` edge after ``rst_n`` falls (the fourth if ``rst_n``
+falls within a setup time of an edge), change at no other time, and stay
+low while ``rst_n`` is low. Until then the chain and the port registers keep
+working: the snapshot sampled at the first rising edge after the fall is
+still repeated, and the words that the chain holds when the ports fall are
+lost. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low
+for at least three ``clk`` cycles. The bridge sees the core's reset through
+a synchronizer and answers every access itself, after at least one wait
+state, with ``apb_pslverr``, except reads of ``BRIDGE_STATUS``, which
+return ``CORE_IN_RESET`` = 1. An access that was already handed to the core
+when ``rst_n`` fell is answered with ``apb_pslverr``.
 
 While ``presetn`` is low, the core keeps running with its configuration,
 and ``apb_pready`` is low. An access already handed to the core completes
