@@ -21,8 +21,12 @@ The sign-off run ended in SIGNOFF PASS with 28 checks passed, every own
 check passed, and ``runs/signoff.csv`` holds its figures (record
 ``runs/030-closure-build.rst``).
 
-``signoff run signoff/mpt.toml --release`` on run 030's layout ended in
-SIGNOFF PASS twice. The first run, in run 030's checkout at commit
+``signoff run signoff/mpt.toml --release``, run as written with no ``-D``,
+ended in SIGNOFF PASS twice. The configuration then named the first ECO
+round's database and stream (``eco``) by default, so these two runs judged
+run 030's layout after the first ECO round, not the third round's layout
+that release 1.0 hands off; ``make signoff``, which passes the third round
+with ``-D results``, judged that one in runs 030, 032 and 033. The first run, in run 030's checkout at commit
 ``7700661``, which holds run 030's record, passed 29 checks, its ``record``
 check among them (20 of 20 figures within the record's tolerance). Its
 ``lock`` check did not apply, because that checkout lies where the tool

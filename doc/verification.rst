@@ -67,9 +67,12 @@ capture window                 all 36 words equal to one single update of the bi
 weight reads                   equal to the committed weights
 registers                      reset values, unlisted bits zero, refusals with ``apb_pslverr``
 bus outputs                    unchanged for 0.5 ns after the inputs change, so driven from registers
-reset                          ``snap_out_tvalid``, ``err_out_valid`` and ``err_in_ready`` low in
-                               ``rst_n``, ``apb_pready`` low in ``presetn``, and the first transfers after
-                               each release (see Resets)
+edge outputs                   ``snap_out``, ``err_out`` and ``err_in_ready`` change only at a rising ``clk``
+                               edge, in reset too
+reset                          ``snap_out_tvalid``, ``err_out_valid`` and ``err_in_ready`` low from ``clk``
+                               edge 4 after ``rst_n`` falls, the snapshot sampled at edge 1 after the fall
+                               still repeated, ``apb_pready`` low in ``presetn``, and the first transfers
+                               after each release (see Resets)
 covariance bank ports          never a port A and a port B access of one row in one cycle
 =============================  ===========================================================================
 
@@ -157,7 +160,8 @@ about 1.9 ms and take a few seconds.
      - R1, R11
    * - ``resets``
      - ``rst_n`` alone in traffic during a pending live read, with the first transfers after its release on
-       ``snap_in``, ``err_in`` and APB (see Resets), refusals before ``READY`` with ``STATUS`` showing nothing
+       ``snap_in``, ``err_in`` and APB (see Resets), ``BRIDGE_STATUS`` read at 0xF20 to 0xF23 in ``rst_n``,
+       refusals before ``READY`` with ``STATUS`` showing nothing
        busy, and an owned burst before ``READY`` that must not count. Then ``presetn`` alone in traffic during a
        pending read, with the first transfers after its release on the same three ports, and ``rst_n`` during a
        weight commit's copy, after which the bin's weights read as cleared.

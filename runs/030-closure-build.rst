@@ -115,8 +115,11 @@ build.
 Release runs
 ------------
 
-``signoff run signoff/mpt.toml --release`` on run 030's layout ended in
-SIGNOFF PASS twice::
+``signoff run signoff/mpt.toml --release``, run as written with no ``-D``,
+ended in SIGNOFF PASS twice. The configuration then named the first ECO
+round's database and stream (``eco``) by default, so both runs judged run
+030's layout after the first ECO round, not the third round's that the
+release hands off::
 
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS mpt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
@@ -157,9 +160,11 @@ check read 2.532 ns and 0.527 ns, and the model comparison passed 6,306
 figures a corner at each corner, as in run 030. So one clean clone of the
 release reproduces run 030's layout and figures, and no figure moved.
 
-``signoff run signoff/mpt.toml --release`` on run 032's layout, from the
-project's working checkout at commit ``5fee89d``, compared the lock as
-well::
+``signoff run signoff/mpt.toml --release``, run as written with no ``-D``
+from the project's working checkout at commit ``5fee89d`` on run 032's
+build, compared the lock as well. Like the two runs above, it judged the
+first ECO round's layout (``eco``), which the configuration named by
+default::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  record       20 of 20 items passed, 0 s
