@@ -43,6 +43,12 @@ what = "unread_input"
 names = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "weights are 24 bits wide and no register field lies above bit 23, so write data bits 31 to 24 are ignored, as the interface specification states"
 
+# Unused address bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "every register and memory word is 32 bits wide and the interface specification ignores the two low address bits, so nothing reads them"
+
 # Clock domain crossings
 [[crossing]]
 scheme = "reset"
