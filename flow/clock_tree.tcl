@@ -36,6 +36,10 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
 # MPT_CLOCK_GATE_SPAN um (width plus height), and each further part gets a
 # copy of the gate at its centre, with the same clock, enable and test
 # inputs. The tree builder then reaches each copy like any other sink.
+# Only the gates named by MPT_CLOCK_GATE_CLONE_NAMES (glob patterns) are
+# copied. In run 038 every gate was a candidate: 85 gates got 142 copies,
+# setup fell to -0.184 ns (TNS -106 ns) after the repair at global route,
+# and the incremental global route ended with congestion.
 proc mpt_clone_point {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -74,8 +78,14 @@ set clones 0
 if {$clone_span > 0} {
   set gates {}
   foreach inst [$block getInsts] {
-    if {[string match "sg13g2_slgcp*" [[$inst getMaster] getName]]} {
-      lappend gates $inst
+    if {![string match "sg13g2_slgcp*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pattern $::env(MPT_CLOCK_GATE_CLONE_NAMES) {
+      if {[string match $pattern [$inst getName]]} {
+        lappend gates $inst
+        break
+      }
     }
   }
   foreach gate $gates {
