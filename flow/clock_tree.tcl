@@ -38,8 +38,8 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
 # inputs. The tree builder then reaches each copy like any other sink.
 # Only the gates named by MPT_CLOCK_GATE_CLONE_NAMES (glob patterns) are
 # copied. In run 038 every gate was a candidate: 85 gates got 142 copies,
-# setup fell to -0.184 ns (TNS -106 ns) after the repair at global route,
-# and the incremental global route ended with congestion.
+# and the incremental global route after the timing repair stopped with
+# congestion (GRT-0116, 84 overflowing cells on the column at x = 1,152 um).
 proc mpt_clone_point {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -72,8 +72,8 @@ export MPT_CLOCK_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
 export MPT_TRUNK_STEP = 1200
 export MPT_CLOCK_MAX_FANOUT = 8
 export MPT_CLOCK_REACH = 300
-# Clock gate copies are off: run 038 copied every wide gate and lost setup
-# and routability (flow/clock_tree.tcl).
+# Clock gate copies are off: run 038 copied every wide gate, and its global
+# route stopped with congestion (flow/clock_tree.tcl).
 export MPT_CLOCK_GATE_SPAN = 0
 export MPT_CLOCK_GATE_CLONE_NAMES = *
 export MPT_CLOCK_DETOUR_REACH = 150
