@@ -39,7 +39,8 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
 # Only the gates named by MPT_CLOCK_GATE_CLONE_NAMES (glob patterns) are
 # copied. In run 038 every gate was a candidate: 85 gates got 142 copies,
 # and the incremental global route after the timing repair stopped with
-# congestion (GRT-0116, 84 overflowing cells on the column at x = 1,152 um).
+# congestion (GRT-0116). Run 040, with the weight rows' gates alone, stopped
+# there too.
 proc mpt_clone_point {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
