@@ -21,6 +21,16 @@ chain (purple), host side (pink). Other cells are grey.
 
 ## Targets and results
 
+The RTL changed after release 1.1: the error chain and the snapshot port
+registers now enter reset on `clk` edges (their outputs fall after the third
+`clk` edge after `rst_n` falls), and the bridge decodes `BRIDGE_STATUS` on
+address bits 11:2. The layout below, the table and `runs/signoff.csv` are
+still release 1.1's and do not hold these changes. Run 039 rebuilds the
+block with them (record `runs/039-release-1.2-build.rst`); its sign-off had
+not finished at this commit. On sign-off's extraction of its first ECO
+round, `scripts/clock_insertion.tcl` read an insertion delay of 2.596 ns
+and a skew of 0.586 ns.
+
 Release 1.1 is commit 1f0b13c (release notes in `doc/release-1.1.rst`),
 built as run 036 on
 8 threads: `make eco` from a clean clone of commit fe1d49e, then, in the
@@ -153,7 +163,7 @@ version 12, whose kit models leave nets undriven), and NumPy in
 | `make eco` | the ECO on the routed layout in three rounds, each on sign-off's extraction of the layout before it |
 | `make fill` | density fill of the stream after the ECO, from the kit's fill rules, in `build/flow/results/ihp-sg13g2/mpt/fill` |
 | `make fill-timing` | a bound of the fill's effect on timing: sign-off's extraction and timing with the metal filler as grounded wires in a copy of the database, against the unfilled database |
-| `make signoff` | the flow, the ECO, every own check and the full `signoff` run, from a clean checkout (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the build) |
+| `make signoff` | the flow, the ECO, every own check and the full `signoff` run on the third ECO round's layout, from a clean checkout; fails when the sign-off run fails (SIGNOFF FAIL) or an own check fails (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv` from the build) |
 | `make views` | LEF, filled GDS, netlist, Liberty models of modes `func` and `shift` and SPEF at three corners, and SDC of both modes, in `build/views` |
 | `make model-compare` | the Liberty models of both modes against the routed netlist at every corner (`make model-compare-fails` shows that seven planted faults are found) |
 | `make input-pins` | every west and east input pin at most 3.5 fF in every model, and the channel wire that the worst pin leaves (`make input-pins-fails` shows a pin over the limit is found) |
