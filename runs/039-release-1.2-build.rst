@@ -23,8 +23,10 @@ clone was not run.
 
 Stage times: synthesis 1.9 min, floorplan 0.8, global placement 7.3,
 detailed placement 3.3, clock tree 8.8, global route 18.1, detailed route
-with its antenna repair 76.8, finishing 5.2, ECO rounds @ECO_TIMES@ min,
-each with sign-off's extraction before it, @SIGNOFF_TIMES@.
+with its antenna repair 76.8, finishing 5.2, ECO rounds 86, 59 and 52 min
+from the GDS before each to the GDS after it, each with sign-off's
+extraction before it (file times), and ``make signoff`` from 21:35, with
+LVS 29 min and IR 22 min of it.
 
 Before the ECO, sign-off's extraction of the routed layout put the latest
 clock sink at 3.009 ns, behind three balance pads on the crossbar's
@@ -47,4 +49,42 @@ insertion script read::
     clock_insertion: earliest 2.010 ns at u_weight_store.mask_high$_DFF_PN0_/CLK
     clock_insertion: insertion 2.596 ns (limit 2.7), skew 0.586 ns (limit 0.6)
 
-@REST@
+The second and third rounds do not touch the clock. On sign-off's
+extraction of the third round's layout, ``make insertion`` (an own check
+of ``make signoff``) read::
+
+    clock_insertion: earliest 2.011 ns at u_weight_store.mask_high$_DFF_PN0_/CLK
+    clock_insertion: insertion 2.596 ns (limit 2.7), skew 0.585 ns (limit 0.6)
+    clock_insertion: PASS
+
+The insertion delay is met for the first time since release 1.0. The skew
+is 0.111 ns wider than run 036's 0.474 ns: the earliest sink, a weight
+store register, arrives at 2.011 ns, where run 036's earliest arrived at
+2.272 ns, and the balance, which works in 0.15 ns steps below the cap, did
+not raise it further.
+
+Timing on sign-off's extraction (worst path of each report, ns)::
+
+    func  slow  setup +0.350  hold +0.261
+    func  typ   setup +1.988  hold +0.186
+    func  fast  setup +2.834  hold +0.110
+    shift slow  setup +18.827 hold +0.261
+    shift typ   setup +20.835 hold +0.186
+    shift fast  setup +21.941 hold +0.110
+
+``make signoff`` had not ended when this record was written, and the
+build stopped with the session, so run 039 has no sign-off verdict and
+``runs/signoff.csv`` still holds run 036's figures. By then the sign-off
+run had passed 27 checks, ``lvs`` (11 of 11 items, 1,761 s) and ``ir``
+(2 of 2) among them, with ``drc`` (density included) still running after
+76 minutes and ``levels``, ``goals``, ``faults`` and ``record`` after it::
+
+    PASS lock; N/A rebuilt, frozen; PASS design, size, structure, antenna,
+    placement, bench, equiv, coverage, crossings, grid, parasitics,
+    electrical, slack, corners, macros, gatesim, exceptions, constrained,
+    clocks, mutants, sdc, power, rtl, routing, ir, lvs
+
+Of the own checks, ``fourstate``, ``insertion``, ``scan-shift`` and
+``scan-shift-fails`` had passed, and ``views`` was measuring the check
+arcs; ``model-compare``, ``input-pins``, ``topmetal2``, ``handoff`` and
+their failing cases had not run.

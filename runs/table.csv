@@ -35,3 +35,6 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 035,fe1d49e (edge pin buffers on 4fc9dee),"make floorplan place check-floorplan cts grt; every west and east pin within 2.8 um of its buffer, floorplan check passed",,1615 x 2098,52.0,58,-0.15 (global route estimate),-0.22,,0,not run,,035-edge-pin-buffers-trial.rst
 036,fe1d49e to eco3; 1f0b13c from fill,"make eco from a clean clone, then make signoff --record at 1f0b13c (release 1.1); SIGNOFF OPEN, TM2.c open (tool); insertion 2.747 ns missed, skew 0.474 ns",64656,1615 x 2098,52.0,63.7,+0.236 (sign-off func slow),0,+0.091 (sign-off func fast),0,1 (TM2.c),1488628,036-release-1.1-build.rst
 037,71971db,"make eco from a clean clone; make insertion 2.747 ns and skew 0.474 ns, as run 036; clock paths traced on sign-off extraction; drc with density on the first ECO round's filled layout: TM2.c only (tool)",64656,1615 x 2098,52.0,,not run,,not run,,1 (TM2.c),,037-clock-insertion-trace.rst
+038,9227e6b; a58161e from the clock tree,"make eco from a clean clone with every clock gate wider than 800 um copied (85 gates, 142 copies): global route stopped with congestion after its timing repair (GRT-0116)",,1615 x 2098,52.0,58,-0.184 (global route repair),,,GRT-0116,not run,,038-clock-gate-copy-trials.rst
+040,888dcdf (placement of run 038),"clock tree and global route with the 12 weight rows' gates copied (36 copies): placement estimate of the latest sink 2.553 ns against 2.482 ns without copies; global route stopped with congestion (GRT-0116)",,1615 x 2098,52.0,,-0.129 (global route repair),,,GRT-0116,not run,,038-clock-gate-copy-trials.rst
+039,9227e6b; a58161e from the clock tree; e90428f from fill,"make eco, then make signoff --record (release 1.2): edge port reset on clk edges, BRIDGE_STATUS on bits 11:2, capped ECO balance; insertion 2.596 ns, skew 0.585 ns; sign-off not ended when recorded (27 checks passed, LVS clean, DRC running)",,1615 x 2098,52.0,,+0.350 (sign-off func slow),,+0.110 (sign-off func fast),0,not ended,,039-release-1.2-build.rst
