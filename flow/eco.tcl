@@ -60,6 +60,19 @@ if {$round == 1} {
   source flow/reset_removal.tcl
 }
 
+# Pad the sinks that the earlier repairs left early, in the last round
+# The first round's balance stops at the insertion target, and the repairs
+# of the first two rounds move some branches again, so a few sinks end up
+# well ahead of the rest. Run 039 ended with three sinks below 2.13 ns and
+# the next at 2.136 ns. The same balance pads only nets whose sinks are
+# all early, or an early group of a mixed net, so the latest sink stays.
+if {$round == 3} {
+  set ::mpt_skew_window $::env(MPT_ECO_SKEW_WINDOW)
+  set ::mpt_balance_ceiling $::env(MPT_ECO_INSERTION_TARGET)
+  set ::mpt_clock_estimate 0
+  source flow/clock_balance.tcl
+}
+
 # Estimate the nets that the repairs change
 # Without this, a new or changed net has no wire in this session
 # (EST-0027), and run 013's ECO put sg13g2_buf_1 fanout buffers on reset
