@@ -108,6 +108,15 @@ foreach {port clock} {rst_n clk presetn pclk} {
   puts "shift_timing: $port measured"
 }
 
+# Time rst_n into the synchronous resets as well
+# The error chain and the snapshot port registers take rst_n through the
+# bypassed port reset synchronizer as a synchronous reset, so rst_n also has
+# setup and hold checks at their data pins.
+foreach role {setup hold} {
+  lappend figures [list rst_n clk $role [port_check rst_n clk $role]]
+}
+puts "shift_timing: rst_n into the synchronous resets measured"
+
 # Time scan enable with its case analysis lifted
 # Shift holds scan_en at 1, so it is freed here to time its change at the end
 # of the shift. Its input delay refers to clk, and paths into pclk registers
