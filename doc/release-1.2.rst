@@ -4,10 +4,12 @@ lammergeier-MPT release 1.2
 
 Release 1.2 of ``mpt``, the monopulse tracking engine, is the flat hard
 macro on IHP SG13G2 at 133 MHz of release 1.1 with two RTL corrections,
-rebuilt from synthesis. Release 1.2 is commit ``e90428f``, built as run
-039. The repository holds no tags, so each release is named by its commit;
-release 1.1 remains buildable from commit ``1f0b13c`` and release 1.0 from
-commit ``7990509``.
+rebuilt from synthesis. Release 1.3 (*lammergeier-MPT release 1.3*)
+replaces it with one more clock balance step in the last ECO round, and its
+sign-off run was made in place of release 1.2's. Release 1.2 is commit
+``e90428f``, built as run 039. The repository holds no tags, so each
+release is named by its commit; release 1.1 remains buildable from commit
+``1f0b13c`` and release 1.0 from commit ``7990509``.
 
 What changed from 1.1
 =====================
@@ -63,12 +65,12 @@ gate copy code does nothing, and the setting on the command line equals the
 flow's default since ``888dcdf``. A build of ``e90428f`` from a clean clone
 was not run.
 
-``make signoff`` had not ended when this record was written, and the
-build stopped with the session, so run 039 has no sign-off verdict and
-``runs/signoff.csv`` still holds run 036's figures. By then the sign-off
-run had passed 27 checks, ``lvs`` (11 of 11 items, 1,761 s) and ``ir``
-(2 of 2) among them, with ``drc`` (density included) still running after
-76 minutes and ``levels``, ``goals``, ``faults`` and ``record`` after it::
+``make signoff`` had not ended when the build was stopped, so run 039 has
+no sign-off verdict, and ``runs/signoff.csv`` kept run 036's figures until
+run 041 renewed it. By then the sign-off run had passed 27 checks, ``lvs``
+(11 of 11 items, 1,761 s) and ``ir`` (2 of 2) among them, with ``drc``
+(density included) still running after 76 minutes and ``levels``,
+``goals``, ``faults`` and ``record`` after it::
 
     PASS lock; N/A rebuilt, frozen; PASS design, size, structure, antenna,
     placement, bench, equiv, coverage, crossings, grid, parasitics,

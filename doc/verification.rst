@@ -429,13 +429,16 @@ In the shift model:
 Results
 -------
 
-On the layout of run 036 after the ECO, all 6,306 figures of each
-functional model and all 6,318 of each shift model agreed, every pin met
-its limit, and all seven planted faults were reported. The worst figure
-of every corner and mode was a clock-to-output of ``apb_prdata`` under
-``slow_heavy``, 10 to 12 ps apart and at most 23% of its allowance (the
-integration notes give them). The table below breaks down run 030's
-functional figures by arc class, which was not repeated for run 036.
+On the layout of run 041 after the ECO, all 6,285 figures of each
+functional model and all 6,294 of each shift model agreed, every pin met
+its limit, and all seven planted faults were reported. The worst figure of
+every corner and mode was a clock-to-output of ``apb_prdata[13]`` under
+``slow_heavy``, 12 to 14 ps apart and at most 27% of its allowance (the
+integration notes give them). Run 036's models had 6,306 and 6,318 figures.
+Release 1.2 leaves ``apb_paddr[0]`` and ``apb_paddr[1]`` unread, so they
+have no check arcs, and the difference was not broken down further. The
+table below breaks down run 030's functional figures by arc class, which
+was not repeated for later runs.
 
 On the layout of run 030 after the ECO, all 6,306 figures of each corner
 agreed (2,102 under each condition), no port-to-port path was found on

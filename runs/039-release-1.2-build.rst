@@ -72,12 +72,12 @@ Timing on sign-off's extraction (worst path of each report, ns)::
     shift typ   setup +20.835 hold +0.186
     shift fast  setup +21.941 hold +0.110
 
-``make signoff`` had not ended when this record was written, and the
-build stopped with the session, so run 039 has no sign-off verdict and
-``runs/signoff.csv`` still holds run 036's figures. By then the sign-off
-run had passed 27 checks, ``lvs`` (11 of 11 items, 1,761 s) and ``ir``
-(2 of 2) among them, with ``drc`` (density included) still running after
-76 minutes and ``levels``, ``goals``, ``faults`` and ``record`` after it::
+``make signoff`` had not ended when the build was stopped, so run 039 has
+no sign-off verdict, and ``runs/signoff.csv`` kept run 036's figures until
+run 041 renewed it. By then the sign-off run had passed 27 checks, ``lvs``
+(11 of 11 items, 1,761 s) and ``ir`` (2 of 2) among them, with ``drc``
+(density included) still running after 76 minutes and ``levels``,
+``goals``, ``faults`` and ``record`` after it::
 
     PASS lock; N/A rebuilt, frozen; PASS design, size, structure, antenna,
     placement, bench, equiv, coverage, crossings, grid, parasitics,
@@ -88,3 +88,12 @@ Of the own checks, ``fourstate``, ``insertion``, ``scan-shift`` and
 ``scan-shift-fails`` had passed, and ``views`` was measuring the check
 arcs; ``model-compare``, ``input-pins``, ``topmetal2``, ``handoff`` and
 their failing cases had not run.
+
+A second ``make signoff`` of run 039's build was started as ``make -n
+signoff``. Make runs that recipe even under ``-n``, because it calls
+``$(MAKE)``, so the sign-off run ran, while the own checks only printed
+their commands. Its ``drc`` ran for 65 minutes, and the sign-off run then
+ended without writing a report or a verdict, so ``levels``, ``goals`` and
+``record`` have no result for run 039. Run 041
+(``runs/041-release-1.3-build.rst``) took over the layout of run 039's
+first two ECO rounds, and its sign-off run was made in place of run 039's.

@@ -12,7 +12,7 @@ weight memory.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run 039 after the ECO (release 1.2), drawn by `make
+Routed layout of run 041 after the ECO (release 1.3), drawn by `make
 picture`: banks 0 to 2 in the north stack, banks 3 to 5 and the weight
 memory in the south stack, each with its capture registers packed in front
 of its pins. Registers are coloured by unit: lanes (blue), scheduler
@@ -21,93 +21,95 @@ chain (purple), host side (pink). Other cells are grey.
 
 ## Targets and results
 
-Release 1.2 is commit e90428f (release notes in `doc/release-1.2.rst`),
-built as run 039 on 8 threads: `make eco MPT_CLOCK_GATE_SPAN=0` from a
-clean clone of commit 9227e6b, started again at the clock tree step from
-commit a58161e, then, in the same checkout at commit e90428f, `make signoff
-MPT_RUN=039 SIGNOFF_ARGS=--record` (record
-`runs/039-release-1.2-build.rst`). It changes release 1.1 (commit 1f0b13c,
-`doc/release-1.1.rst`) in three ways: the error chain and the snapshot port
-registers enter reset on `clk` edges (their outputs fall after the third
-`clk` edge after `rst_n` falls), the bridge decodes `BRIDGE_STATUS` on
-address bits 11:2, and the first ECO round pads no clock branch past its
-2.6 ns target. The repository holds no tags, so a release is named by its
-commit. Release 1.2 is not signed off: its `make signoff` had not ended when
-this commit was made (27 sign-off checks passed, LVS clean, DRC with
-density still running; see Status), so `runs/signoff.csv` still holds
-release 1.1's figures. In the table below, the rows for setup, hold, mode `shift`, insertion
-and scan are run 039's (sign-off's slack reports, `make insertion` and
-`make scan-shift` of its `make signoff`); every other figure is still
-release 1.1's (run 036), because run 039 did not record it. Sign-off's
-`clocks`, `electrical`, `ir` and `lvs` checks passed on run 039. No figure
+Release 1.3 is commit 9c2ec41 (release notes in `doc/release-1.3.rst`),
+built as run 041 on 8 threads (record `runs/041-release-1.3-build.rst`).
+Its third ECO round pads the clock sinks that the earlier repairs left
+early; everything before that round is release 1.2's (commit e90428f, run
+039, `doc/release-1.2.rst`), whose results up to the second ECO round run
+041 took over. `make signoff MPT_RUN=041 SIGNOFF_ARGS=--record` gave
+SIGNOFF OPEN with one open item, the 'tool:' row TM2.c (see Status), and
+every own check passed, so release 1.3 is not signed off. The repository
+holds no tags, so a release is named by its commit. Every figure below is
+from run 041 and `runs/signoff.csv` holds its sign-off figures. No figure
 counts fill capacitance, because sign-off extracts the routed database and
 the fill exists in the stream alone.
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
-| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.350 ns at slow | sign-off | met |
-| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.110 ns at fast, +0.186 ns at typical, +0.261 ns at slow | sign-off | met |
-| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | hold +0.110 ns at fast, setup +18.827 ns at slow | sign-off | met |
-| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.596 ns and 0.585 ns at slow | `make insertion` on sign-off's extraction | met |
-| clock pin slew | <= 150 ps at typical | 108.82 ps worst of 9,966 register clock pins | sign-off `clocks` | met |
+| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.326 ns at slow | sign-off | met |
+| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.109 ns at fast, +0.188 ns at typical, +0.264 ns at slow | sign-off | met |
+| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | hold +0.109 ns at fast, setup +18.889 ns at slow | sign-off | met |
+| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.597 ns and 0.459 ns at slow | `make insertion` on sign-off's extraction | met |
+| clock pin slew | <= 150 ps at typical | 80.98 ps worst of 9,968 register clock pins | sign-off `clocks` | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical` | met |
-| west and east input pins | at most 3.5 fF each in every model, so that 6.5 fF of the outputs' 10 fF is left for the channel | 2.5 to 2.7 fF at typical, 2.9 fF worst (fast), so 7.1 fF (39 um of Metal3) is left for the channel | `make input-pins` | met |
+| west and east input pins | at most 3.5 fF each in every model, so that 6.5 fF of the outputs' 10 fF is left for the channel | at most 2.6 fF at typical, 2.8 fF worst (fast), so 7.2 fF (39 um of Metal3) is left for the channel | `make input-pins` | met |
 | snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench goals | met |
 | error pass-through | <= 3 cycles | 2 cycles | bench goals | met |
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench goals | met |
 | 16-bin evaluation | < 1,600 cycles | 1,037 cycles at full load | bench goals | met |
-| static IR drop | <= 3% per rail | 0.15% (1.77 mV) worst, fed at the TopMetal1 pins, at 124.8 mW | sign-off `ir` | met inside the block |
-| timing models | within 3% or 50 ps of the netlist | 6,306 figures a corner in mode `func` and 6,318 in mode `shift` within their allowance at slow, typical and fast, under three port conditions, pin limits met; worst 23% of the allowance (`apb_prdata` clock-to-output, 11 to 12 ps); the check arcs are measured on the same netlist (integration notes) | `make model-compare` | met |
-| outline | 1.3 tall to 1 wide, 52% at the start | 1,615.20 x 2,097.90 um core, 52.0% at the start; die 1,617.12 x 2,105.46 um, 3,404,781 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | met |
+| static IR drop | <= 3% per rail | 0.15% (1.78 mV) worst (`VSS`), fed at the TopMetal1 pins, at 124.0 mW | sign-off `ir` | met inside the block |
+| timing models | within 3% or 50 ps of the netlist | 6,285 figures a corner in mode `func` and 6,294 in mode `shift` within their allowance at slow, typical and fast, under three port conditions, pin limits met; worst 27% of the allowance (`apb_prdata[13]` clock-to-output, 12 to 14 ps); the check arcs are measured on the same netlist (integration notes) | `make model-compare` | met |
+| outline | 1.3 tall to 1 wide, 52% at the start | 1,614.72 x 2,097.90 um core, 52.0% at the start; die 1,616.64 x 2,105.46 um, 3,403,771 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | met |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified; no TopMetal2 shape | floorplan check, sign-off `routing`, `make topmetal2` | met |
-| scan | full scan, 8 chains, gated clocks | 8 chains (7 on clk, 1 on pclk) shift correctly on the routed netlist of run 039 | `make scan-shift` | met for shift |
+| scan | full scan, 8 chains, gated clocks | 8 chains (7 on clk, 1 on pclk) shift correctly on the routed netlist of run 041 | `make scan-shift` | met for shift |
 | control outputs after reset | none unknown in a four-state simulation | none unknown in 400 cycles after reset | `make fourstate`, elaborated RTL | met on RTL |
 | netlist against RTL | proved, or random cycles where unproved | matched to the RTL (6 of 6 items), with `scan_en` and `test_mode` at 0 and the scan outputs left out | sign-off `rtl` | met |
 | DRC and LVS | no violation | DRC with the kit's density rules: 1 rule open, TM2.c (TopMetal2 0% against 25%, left to the chip), every other rule met, LVS clean | sign-off `drc`, `lvs` | open (tool) |
-| cells | about 32,000 | 64,656 logic cells (L = 6) | sign-off `size` | over the estimate; inside the sign-off size bar |
+| cells | about 32,000 | 64,797 logic cells (L = 6) | sign-off `size` | over the estimate; inside the sign-off size bar |
 
 ## Status
 
-Closed in run 039: the insertion delay, 2.596 ns against 2.7 ns (2.747 ns
-in release 1.1), after the first ECO round's balance stopped padding
-branches past its 2.6 ns target (`runs/039-release-1.2-build.rst`); the
-edge outputs' reset on `clk` edges and the `BRIDGE_STATUS` decode, each
-with a bench check that failed on the previous RTL.
+Closed in run 041: the clock skew, 0.459 ns (0.585 ns in run 039 and
+0.474 ns in release 1.1), after the third ECO round padded the subtree that
+the earlier repairs had left early (`runs/041-release-1.3-build.rst`).
+Closed in run 039 and kept in run 041: the insertion delay, 2.597 ns
+against 2.7 ns (2.747 ns in release 1.1), the edge outputs' reset on `clk`
+edges and the `BRIDGE_STATUS` decode, each with a bench check that failed
+on the previous RTL.
 
 Open:
 
 - `mpt:drc:rule/TM2.c` (tool): the density deck judges the kit's global
   TopMetal2 density over the block's outline, while the specification
   leaves TopMetal2 to the chip, so the block's stream reads 0%. `make
-  topmetal2` stands in. Run 039's density DRC had not ended when this commit was made;
-run 037 repeated it with sign-off 1.6d on release 1.1's design with the
-same verdict.
+  topmetal2` stands in. Run 041's sign-off gave the same verdict, as runs
+  034 and 037 did.
 
 `signoff run --release` was not run, because it allows no open item.
 
-Figures that got worse from release 1.1 (run 036) to run 039: the clock
-skew, 0.474 to 0.585 ns (limit 0.6 ns): the capped balance leaves the
-earliest sinks, the weight store's registers at 2.011 ns, where the
-uncapped one had raised them; and mode `shift` setup at slow, +19.577 to
-+18.827 ns. Func setup at slow rose from +0.236 to +0.350 ns and
-hold at fast from +0.091 to +0.110 ns. The weight rows' gated trees are
-still the latest sinks (2.596 ns); copying their clock gates was tried in
-runs 038 and 040 and failed global route
-(`runs/038-clock-gate-copy-trials.rst`).
+Figures against release 1.1 (run 036): mode `shift` setup at slow is worse,
++19.577 to +18.889 ns. Its worst paths now run from `rst_n` into the
+error chain's synchronous reset, which the edge port reset of release 1.2
+brought in; no change was tried for it. The `VSS` drop is 1.78 mV against
+1.77 mV, and the model comparison's worst figure is 27% of its allowance
+against 23%. Func setup at slow rose from +0.236 to +0.326 ns, hold at fast
+from +0.091 to +0.109 ns, and the clock pin slew fell from 108.82 to
+80.98 ps. The weight rows' gated trees are still the latest sinks
+(2.597 ns); copying their clock gates was tried in runs 038 and 040 and
+failed global route (`runs/038-clock-gate-copy-trials.rst`).
 
-`make fill-timing` was not run on run 039; its bound stands on run 036
-(func setup at slow +0.236 to +0.102 ns, insertion 2.747 to 2.891 ns with
-grounded filler).
+`make fill-timing` on run 041 bounds the fill's effect: with every metal
+filler drawn as a grounded wire, func setup at slow falls from +0.326 to
++0.056 ns and the insertion delay rises from 2.597 to 2.722 ns, above the
+2.7 ns limit. Grounded filler overstates the coupling of floating fill, so
+these are upper bounds of the change, and the signed figures count no
+fill.
 
 Weaknesses that no check catches: the Liberty check arcs are measured on the
 same netlist and SPEF that the model comparison uses, so that comparison is
 not independent for setup and hold; one mutant survives (`served[4]`),
 which by the plan's pair schedule no test at the ports can catch
-(verification notes, Mutants). The stricter antenna reading was run on
-release 1.0's GDS only (run 030's record), not on run 036's or run 039's.
-The integration notes' figures (clock arrivals, pin loads, IR, power, model
-comparison) are still run 036's.
+(verification notes, Mutants). A stricter
+antenna reading, the kit's deck changed to count a diffusion only on the
+layers that already join it, was run on run 041's GDS (KLayout, 23 min,
+outside `make signoff`). It finds three gate groups above the ratio of 200
+that the kit's deck and sign-off pass: one at the data input of
+`u_weight_store.memory_data[35]` (201.5 on Metal3), inside the 220 that the
+sign-off command's notes on this kit allow for that reading, and two at gates
+inside bank 3's memory, the kit's macro (224.9 and 271.5 from Metal4 up),
+which are above it. The nets of those two were not traced, and nothing was
+repaired.
 
 Not covered by a check: glitch power, and fill capacitance in the signed
 timing (bounded above).
