@@ -82,8 +82,9 @@ Figures against release 1.1 (run 036): mode `shift` setup at slow is worse,
 +19.577 to +18.889 ns. Its worst paths now run from `rst_n` into the
 error chain's synchronous reset, which the edge port reset of release 1.2
 brought in; no change was tried for it. The `VSS` drop is 1.78 mV against
-1.77 mV, and the model comparison's worst figure is 27% of its allowance
-against 23%. Func setup at slow rose from +0.236 to +0.326 ns, hold at fast
+1.77 mV, the model comparison's worst figure is 27% of its allowance
+against 23%, and the logic cells rose from 64,656 to 64,797 with release
+1.2's RTL. Func setup at slow rose from +0.236 to +0.326 ns, hold at fast
 from +0.091 to +0.109 ns, and the clock pin slew fell from 108.82 to
 80.98 ps. The weight rows' gated trees are still the latest sinks
 (2.597 ns); copying their clock gates was tried in runs 038 and 040 and
