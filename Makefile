@@ -33,14 +33,15 @@ early: place
 
 # Continuous integration: bench and mutants, flow through global placement,
 # floorplan and scan targets, early sign-off, four-state reset simulation
-ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails early
+ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails early reset-assertion-synth
 
 # Full sign-off from a clean checkout, with the project's own checks
 # Every own check runs even when another fails, beside the sign-off run, so
 # that one build lists every miss. Their log is printed after the sign-off
 # run ends. The target fails when the sign-off run or an own check fails.
 OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails \
-  input-pins input-pins-fails topmetal2 topmetal2-fails handoff handoff-fails bank-collision-fails
+  input-pins input-pins-fails topmetal2 topmetal2-fails handoff handoff-fails bank-collision-fails \
+  reset-assertion reset-assertion-fails
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
@@ -171,3 +172,29 @@ scan-shift:
 
 scan-shift-fails:
 	MPT_NETLIST=$(MPT_NETLIST) MPT_CHAINS=$(MPT_CHAINS) tests/cases/scan_broken_chain.sh
+
+# Reset assertion into the edge port logic, and its case with the core
+# reset synchronizer cleared at once by rst_n, which must fail
+# The error chain and the snapshot port registers run for two clk edges after
+# rst_n falls, so no register that they sample may be cleared between edges.
+RESET_NETLIST ?= $(ECO_RESULTS)/6_final.v
+RESET_ASSERTION = sta -threads 4 -no_splash -exit scripts/reset_assertion.tcl
+.PHONY: reset-assertion reset-assertion-fails reset-assertion-synth
+reset-assertion:
+	MPT_NETLIST=$(RESET_NETLIST) $(RESET_ASSERTION)
+
+reset-assertion-fails:
+	@mkdir -p build/reset_assertion_fault
+	@MPT_NETLIST=$(RESET_NETLIST) MPT_CHECK_CASE=tests/cases/reset_assertion_fault.tcl \
+	  $(RESET_ASSERTION) > build/reset_assertion_fault/check.log 2>&1; \
+	status=$$?; \
+	grep "FAIL\|fault" build/reset_assertion_fault/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^reset_assertion: FAIL, [0-9]* inputs of the edge port logic" build/reset_assertion_fault/check.log; then \
+	  echo "reset-assertion-fails: the reset cleared between clk edges was detected"; \
+	else \
+	  echo "reset-assertion-fails: the reset cleared between clk edges went undetected"; exit 1; \
+	fi
+
+# The same check on the synthesized netlist, in continuous integration
+reset-assertion-synth: synth
+	@$(MAKE) --no-print-directory reset-assertion reset-assertion-fails RESET_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v

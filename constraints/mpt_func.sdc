@@ -23,8 +23,9 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 source constraints/mpt_common.tcl
 
 # Reset inputs
-# Both resets are asserted asynchronously and released through a synchronizer
-# in their own domain. Each is bounded by its own clock's period from the pin,
+# rst_n enters the clk domain through a two-flop synchronizer alone, and
+# presetn is asserted asynchronously and released through a synchronizer in
+# the pclk domain. Each is bounded by its own clock's period from the pin,
 # with no input delay, because a delay referred to the mean clock arrival
 # would add the tree's latency to a path that no clock launches. Hold is not
 # checked.

@@ -4,7 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/mpt/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=12
 
 # Flow stages
 .PHONY: synth floorplan place cts grt route final

@@ -2,31 +2,53 @@
 
 # Drive each reset from a strong buffer after its test-mode multiplexer
 # The synchronizer sits at the reset pin, and the multiplexer alone drove
-# the distribution's first wire of about 900 um at a 1.8 ns slew. The
-# multiplexer is the one logic cell that the synchronizer's last stage
-# drives besides its own scan input and the next scan flop. Synthesis maps it
-# to a mux2 cell, which is made stronger here, or, where it shares the test
-# mode select with the edge ports' reset, to an and-or cell, which is kept.
+# the distribution's first wire of about 900 um at a 1.8 ns slew. Synthesis
+# maps the multiplexer to a mux2 cell, which is made stronger here, or to a
+# short chain of gates (an and-or cell, or a nor, an and-or and an inverter),
+# whose last cell is kept. The chain is followed from the synchronizer's last
+# stage through single logic loads, leaving out scan inputs, to the first net
+# that fans out or feeds a buffer.
 set block [ord::get_db_block]
 set reset_roots {}
 foreach sync [$block getInsts] {
   if {![string match "u_*_reset.second_stage*" [$sync getName]]} {
     continue
   }
-  set found {}
-  foreach iterm [[[$sync findITerm Q] getNet] getITerms] {
-    set mux [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
-      continue
+  set net [[$sync findITerm Q] getNet]
+  set root ""
+  for {set step 0} {$step < 4} {incr step} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+        lappend loads $iterm
+      }
     }
-    if {[string match "sg13g2_mux2_*" [[$mux getMaster] getName]] || [string match "sg13g2_a21o_*" [[$mux getMaster] getName]]} {
-      lappend found $mux
+    if {[llength $loads] != 1} {
+      break
     }
+    set cell [[lindex $loads 0] getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match "sg13g2_*df*" $master] || [string match "sg13g2_dl*" $master]
+        || [string match "sg13g2_slgcp*" $master] || [string match "sg13g2_buf*" $master]} {
+      break
+    }
+    set outputs {}
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $outputs] != 1} {
+      break
+    }
+    set root $cell
+    set net [[lindex $outputs 0] getNet]
   }
-  if {[llength $found] != 1} {
-    error "reset tree: [$sync getName] drives [llength $found] test-mode multiplexers, expected 1"
+  if {$root eq ""} {
+    error "reset tree: [$sync getName] drives no test-mode multiplexer"
   }
-  lappend reset_roots {*}$found
+  puts "reset tree: [$sync getName] reaches its reset net through [$root getName] ([[$root getMaster] getName])"
+  lappend reset_roots $root
 }
 if {[llength $reset_roots] != 2} {
   error "reset tree: found [llength $reset_roots] test-mode reset multiplexers, expected 2"
@@ -38,7 +60,12 @@ foreach mux $reset_roots {
     replace_cell [get_cells [$mux getName]] $::env(MPT_RESET_MUX_CELL)
   }
   estimate_parasitics -placement
-  set net [[$mux findITerm X] getNet]
+  set net ""
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
   set pins {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {

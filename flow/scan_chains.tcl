@@ -53,9 +53,8 @@ foreach inst [$block getInsts] {
 
 # Find synchronizer stages
 # A first stage takes its D from a flop on the other clock, from a constant in
-# a reset synchronizer, or from a reset port through buffers in the edge
-# ports' reset synchronizer, and its Q feeds exactly one flop of the same
-# clock. The stages stay together in one chain, first stage first, so that no
+# the APB reset synchronizer, or from a reset port through buffers in the core
+# reset synchronizer, and its Q feeds exactly one flop of the same clock. The stages stay together in one chain, first stage first, so that no
 # chain can end on a first stage.
 proc mpt_from_reset_port {net} {
   while {$net ne "NULL"} {

@@ -46,7 +46,6 @@ module mpt #(
 );
 
   logic core_rst_n;
-  logic port_rst_n;
   logic apb_rst_n;
 
   // ingest to update
@@ -143,20 +142,20 @@ module mpt #(
   logic        core_idle;
 
   // reset synchronizers
-  mpt_reset_sync u_core_reset (
+  mpt_reset_sync #(
+    .ASYNC_ASSERT (1'b0)
+  ) u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .sync_rst_n (core_rst_n),
-    .port_rst_n (port_rst_n)
+    .sync_rst_n (core_rst_n)
   );
 
   mpt_reset_sync u_apb_reset (
     .clk        (pclk),
     .rst_n      (presetn),
     .test_mode  (test_mode),
-    .sync_rst_n (apb_rst_n),
-    .port_rst_n ()
+    .sync_rst_n (apb_rst_n)
   );
 
   // scan outputs until the chains are stitched
@@ -166,7 +165,6 @@ module mpt #(
   mpt_ingest u_ingest (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
-    .port_rst_n             (port_rst_n),
     .scan_en                (scan_en),
     .snap_in_tdata          (snap_in_tdata),
     .snap_in_tuser          (snap_in_tuser),
@@ -277,7 +275,7 @@ module mpt #(
   // error chain
   mpt_error_chain u_error_chain (
     .clk           (clk),
-    .port_rst_n    (port_rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .err_in_data   (err_in_data),
     .err_in_valid  (err_in_valid),

@@ -1,11 +1,11 @@
 // Error chain with local queue
 //
-// The whole chain is reset synchronously by port_rst_n, which falls and rises
+// The whole chain is reset synchronously by rst_n, which falls and rises
 // on clk edges, so err_in_ready and err_out_valid change only after a rising
 // clk edge, and no word is accepted into a skid buffer or queue in reset.
 module mpt_error_chain (
   input  logic        clk,
-  input  logic        port_rst_n,
+  input  logic        rst_n,
   input  logic        scan_en,
 
   // west edge
@@ -77,7 +77,7 @@ module mpt_error_chain (
   end
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!rst_n) begin
       skid_count <= 2'd0;
       skid_write_pointer <= 1'b0;
       skid_read_pointer <= 1'b0;
@@ -118,7 +118,7 @@ module mpt_error_chain (
   end
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!rst_n) begin
       queue_count <= 5'd0;
       queue_write_pointer <= 4'd0;
       queue_read_pointer <= 4'd0;
@@ -152,7 +152,7 @@ module mpt_error_chain (
   end
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!rst_n) begin
       err_out_valid <= 1'b0;
       last_was_queue <= 1'b0;
     end else begin

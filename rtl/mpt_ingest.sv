@@ -2,7 +2,6 @@
 module mpt_ingest (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,
   input  logic         scan_en,
 
   // west and east edges
@@ -70,11 +69,11 @@ module mpt_ingest (
     .gated_clk (east_clk)
   );
 
-  // West port register. The port registers are reset synchronously by
-  // port_rst_n, which falls and rises on clk edges, so snap_out_tvalid
-  // changes only after a rising clk edge.
+  // West port register. The port registers take rst_n synchronously, and it
+  // falls and rises on clk edges, so snap_out_tvalid changes only after a
+  // rising clk edge.
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!rst_n) begin
       west_valid <= 1'b0;
     end else begin
       west_valid <= snap_in_tvalid;
@@ -88,7 +87,7 @@ module mpt_ingest (
 
   // east port register
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!rst_n) begin
       snap_out_tvalid <= 1'b0;
     end else begin
       snap_out_tvalid <= west_valid;

@@ -1,42 +1,35 @@
 // Reset synchronizer
 //
-// sync_rst_n is asserted asynchronously with rst_n and released after the
-// second rising clk edge that samples rst_n high. port_rst_n follows rst_n
-// through two plain flops, so it is asserted and released on clk edges only:
-// it falls after the second rising edge that samples rst_n low and rises
-// after the second edge that samples it high, with sync_rst_n. The edge port
-// registers take it as a synchronous reset, so a running neighbour never
-// sees them change between clk edges.
-module mpt_reset_sync (
+// With ASYNC_ASSERT set, sync_rst_n falls at once with rst_n. Without it,
+// rst_n passes through two plain flops, so sync_rst_n falls after the second
+// rising clk edge that samples rst_n low and changes on clk edges only. Either
+// way it rises after the second edge that samples rst_n high.
+module mpt_reset_sync #(
+  parameter bit ASYNC_ASSERT = 1'b1
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic sync_rst_n,
-  output logic port_rst_n
+  output logic sync_rst_n
 );
 
+  logic clear_n;
   logic first_stage;
   logic second_stage;
-  logic port_first_stage;
-  logic port_second_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  assign clear_n = ASYNC_ASSERT ? rst_n : 1'b1;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       first_stage <= 1'b0;
       second_stage <= 1'b0;
     end else begin
-      first_stage <= 1'b1;
+      first_stage <= ASYNC_ASSERT ? 1'b1 : rst_n;
       second_stage <= first_stage;
     end
   end
 
-  always_ff @(posedge clk) begin
-    port_first_stage <= rst_n;
-    port_second_stage <= port_first_stage;
-  end
-
   // bypass in test mode so that scan controls every reset pin
   assign sync_rst_n = test_mode ? rst_n : second_stage;
-  assign port_rst_n = test_mode ? rst_n : port_second_stage;
 
 endmodule

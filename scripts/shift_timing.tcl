@@ -109,9 +109,9 @@ foreach {port clock} {rst_n clk presetn pclk} {
 }
 
 # Time rst_n into the synchronous resets as well
-# The error chain and the snapshot port registers take rst_n through the
-# bypassed port reset synchronizer as a synchronous reset, so rst_n also has
-# setup and hold checks at their data pins.
+# The error chain and the snapshot port registers take the core reset as a
+# synchronous reset, so in shift, with the synchronizer bypassed, rst_n also
+# has setup and hold checks at their data pins.
 foreach role {setup hold} {
   lappend figures [list rst_n clk $role [port_check rst_n clk $role]]
 }

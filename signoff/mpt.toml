@@ -54,7 +54,7 @@ reason = "every register and memory word is 32 bits wide and the interface speci
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own domain's reset synchronizer"
+reason = "rst_n is asserted and released through the clk domain's two-flop reset synchronizer, and presetn is asserted asynchronously and released through the pclk domain's"
 
 [[crossing]]
 scheme = "other"
