@@ -157,3 +157,47 @@ Findings of the second review
      - One start is kept pending and later ones merge into it. The evaluation waits while the queue is full and never
        drops a word.
      - ``eval``, ``chain``
+
+Findings of the review of the synchronized core reset
+=====================================================
+
+The core's reset was later made to follow ``rst_n`` on ``clk`` edges, so
+that the error chain, which runs one edge longer, never samples a register
+cleared between edges. The plan's reset scheme and the interface
+specification's Resets section were then reviewed again in the same way.
+The review worked through the reset of one instance in a chain of eight,
+pulses shorter than three cycles and falls within a setup time of an edge,
+both resets together, power-up, scan shift, the first accepted cycles and
+the timing of the reset net. It showed the faults below and none in the
+error chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A read that the core acknowledges at the first ``clk`` edge after ``rst_n`` falls holds the acknowledge for
+       only about 8.5 ns before the reset clears it, so whether the bridge sees it depends on the ``pclk`` phase.
+       The specification promised a normal completion.
+     - medium
+     - The specification says that such an access ends with ``apb_pslverr`` or normally, and that a write has no
+       lasting effect either way.
+     - ``resets`` (one phase)
+   * - T2
+     - With ``clk`` stopped and ``rst_n`` low, as at power-up, nothing clears *core up*, so ``BRIDGE_STATUS`` can
+       read ``CORE_IN_RESET`` = 0 and an access can wait until ``clk`` starts.
+     - medium
+     - None in the logic, because ``clk`` must run while ``rst_n`` is low. The specification says that
+       ``CORE_IN_RESET`` is undefined until ``clk`` has run for two edges with ``rst_n`` low.
+     - not tested
+   * - T3
+     - *Core up* rises after ``clk`` edge 3 after release, up to 22.5 ns later, and then passes two ``pclk`` flops,
+       so an access at ``pclk`` edge 4 can still be refused. The specification said two to three edges.
+     - low
+     - The specification gives two to four ``pclk`` edges, five when a synchronizer stage settles late.
+     - ``resets`` (one phase)

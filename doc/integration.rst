@@ -172,7 +172,7 @@ pin          frequency                   what the chip provides
 ``clk``      133 MHz (25 MHz in scan)    one tree balanced over all eight instances; each
                                          instance's own insertion delay is at most 2.7 ns
 ``pclk``     50 MHz (25 MHz in scan)     asynchronous to ``clk``
-``rst_n``    asynchronous assertion      released synchronously inside
+``rst_n``    asynchronous                asserted and released on ``clk`` edges inside
 ``presetn``  asynchronous assertion      released synchronously inside
 ===========  ==========================  =================================================
 
@@ -213,13 +213,15 @@ it.
 Resets
 ------
 
-Both resets are asserted asynchronously in the core and released through a
-two-flop synchronizer in their own clock domain. The error chain and the
-snapshot port registers take ``rst_n`` through a second two-flop
-synchronizer as a synchronous reset, so the edge outputs fall after the
-third ``clk`` edge after ``rst_n`` falls and change only on ``clk`` edges.
-``clk`` must therefore run while ``rst_n`` is low, for at least three
-cycles, and when it is released. Hold ``test_mode`` and ``scan_en`` at 0 in functional
+``rst_n`` enters the core through a two-flop synchronizer on ``clk``, in
+both directions. The synchronized reset clears the core at its registers'
+asynchronous reset pins after the second ``clk`` edge after ``rst_n``
+falls, and the error chain and the snapshot port registers take it as a
+synchronous reset, so the edge outputs fall after the third edge. Every
+``clk`` register, the edge outputs included, therefore changes only on
+``clk`` edges. ``clk`` must run while ``rst_n`` is low, for at least three
+cycles, and when it is released. ``presetn`` is asserted asynchronously and
+released through a two-flop synchronizer on ``pclk``. Hold ``test_mode`` and ``scan_en`` at 0 in functional
 operation, because ``test_mode`` bypasses the synchronizers. Each instance
 synchronizes ``rst_n`` itself, so instances released by one chip reset can
 leave reset one ``clk`` cycle apart.
@@ -263,24 +265,28 @@ the bench checks. The outputs without a reset are read from the RTL.
      - follows the last register of its chain
      - no function outside scan shift
 
-A reset of ``rst_n`` alone clears the core. The registers return to their
-reset values, so ``CTRL.ENABLE`` and ``CTRL.BIN_SELECT`` are 0, and the
-clear engine writes zeros to the covariance and the weights.
-``STATUS.READY`` rises about 210 cycles after release. The APB port stays
-up meanwhile. The bridge answers every access with ``apb_pslverr`` except
-reads of ``BRIDGE_STATUS``, which return ``CORE_IN_RESET`` = 1, and an
-access that was already in the core when ``rst_n`` fell also ends with
-``apb_pslverr``. This goes on for two to three ``pclk`` edges after release,
-and memory accesses are refused until ``READY``. After every ``rst_n``, poll
+A reset of ``rst_n`` alone clears the core after the second ``clk`` edge
+after it falls. The registers return to their reset values, so
+``CTRL.ENABLE`` and ``CTRL.BIN_SELECT`` are 0, and the clear engine writes
+zeros to the covariance and the weights. ``STATUS.READY`` rises about 210
+cycles after release. The APB port stays up meanwhile. The bridge answers
+every access with ``apb_pslverr`` except reads of ``BRIDGE_STATUS``, which
+return ``CORE_IN_RESET`` = 1. An access that was already in the core when
+``rst_n`` fell also ends with ``apb_pslverr``, or normally if the core
+finished it before its reset. This goes on for two to four ``pclk`` edges
+after release, five when a synchronizer stage settles late, and memory
+accesses are refused until ``READY``. After every ``rst_n``, poll
 ``BRIDGE_STATUS`` and then ``STATUS.READY``, and write ``CTRL`` and the
-weights again.
+weights again. ``CORE_IN_RESET`` follows ``rst_n`` only while ``clk``
+runs.
 
 The reset also reaches the chain, on ``clk`` edges only, so the running
 neighbours sample the reset instance's edge outputs like any other
 ``clk``-timed input. The instance repeats the snapshot sampled at the first
 edge after ``rst_n`` falls and none after it, so the instances east of it
 see none while it is in reset. The error words in its skid buffer, queue
-and output register when its ports fall after edge 3 are lost. From then
+and output register when its ports fall after edge 3 are lost, and a word
+that does leave is whole and leaves once. From then
 its western neighbour sees ``err_in_ready`` low and keeps its words, and
 that neighbour's evaluation waits once its own queue is full.
 

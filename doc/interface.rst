@@ -14,7 +14,7 @@ Ports
 port                   dir    width   edge    function
 =====================  =====  ======  ======  =======================================================
 ``clk``                in     1       south   core clock, 133 MHz
-``rst_n``              in     1       south   core reset, active low, asynchronous assertion in the core
+``rst_n``              in     1       south   core reset, active low, synchronized to ``clk`` in the core
 ``scan_en``            in     1       south   scan shift enable
 ``test_mode``          in     1       south   test mode, bypasses the reset synchronizers
 ``scan_in``            in     8       south   scan chain inputs
@@ -231,21 +231,29 @@ Resets
 
 Each domain can be reset alone.
 
-When ``rst_n`` falls, the core's registers, counters, queues and buffers
-return to their reset values at once, except the error chain and the
-snapshot port registers, which follow ``rst_n`` on ``clk`` edges only:
+The core follows ``rst_n`` on ``clk`` edges only. When ``rst_n`` falls,
+the core's registers, counters, queues and buffers return to their reset
+values after the second rising ``clk`` edge after the fall. The error chain
+and the snapshot port registers follow one edge later, so
 ``snap_out_tvalid``, ``err_out_valid`` and ``err_in_ready`` fall after the
-third rising ``clk`` edge after ``rst_n`` falls (the fourth if ``rst_n``
-falls within a setup time of an edge), change at no other time, and stay
-low while ``rst_n`` is low. Until then the chain and the port registers keep
-working: the snapshot sampled at the first rising edge after the fall is
-still repeated, and the words that the chain holds when the ports fall are
-lost. ``clk`` must run while ``rst_n`` is low, and ``rst_n`` must stay low
-for at least three ``clk`` cycles. The bridge sees the core's reset through
-a synchronizer and answers every access itself, after at least one wait
-state, with ``apb_pslverr``, except reads of ``BRIDGE_STATUS``, which
-return ``CORE_IN_RESET`` = 1. An access that was already handed to the core
-when ``rst_n`` fell is answered with ``apb_pslverr``.
+third rising edge, change at no other time, and stay low while ``rst_n`` is
+low. Each of these edges is one later if ``rst_n`` falls within a setup
+time of an edge. Until its reset the core keeps working, and so do the
+chain and the port registers until theirs. The snapshot sampled at the
+first rising edge after the fall is still repeated, a word that the core
+offers at the first two edges enters the chain whole, and the words that
+the chain holds when the ports fall are lost. No word leaves ``err_out``
+altered or twice. ``clk`` must run while ``rst_n`` is low, and ``rst_n``
+must stay low for at least three ``clk`` cycles. The bridge sees the core's
+reset through a synchronizer, two to three ``pclk`` edges after the core
+enters it, and from then answers every access itself, after at least one
+wait state, with ``apb_pslverr``, except reads of ``BRIDGE_STATUS``, which
+return ``CORE_IN_RESET`` = 1. Until ``clk`` has run for two edges with
+``rst_n`` low, as at power-up, ``CORE_IN_RESET`` is undefined. An access
+that was already handed to the core when ``rst_n`` fell is answered with
+``apb_pslverr``. If the core finishes it at the first two edges, it may
+instead complete normally. A write has no lasting effect either way,
+because the reset clears what it wrote.
 
 While ``presetn`` is low, the core keeps running with its configuration,
 and ``apb_pready`` is low. An access already handed to the core completes
@@ -269,7 +277,8 @@ APB                    the access whose access phase is sampled at ``pclk`` edge
                        ``apb_pready`` may stay low for a few cycles while the bridge synchronizes
                        the core's state
 APB after ``rst_n``    accesses are answered with ``apb_pslverr`` until the bridge sees the core up,
-                       two to three ``pclk`` edges after ``rst_n`` is released
+                       two to four ``pclk`` edges after ``rst_n`` is released, or five when a
+                       synchronizer stage settles late
 memory accesses        the first access after a ``STATUS`` read that returned ``READY`` = 1
 snapshot capture       the first owned snapshot sampled after ``READY`` rises
 =====================  ===============================================================================

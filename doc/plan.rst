@@ -350,8 +350,13 @@ Clocks, resets and modes
 ``clk`` (133 MHz, 7.518 ns) and ``pclk`` (50 MHz, 20 ns) are asynchronous.
 Every crossing goes through a two-flop synchronizer (``mpt_sync``), and the
 handshake carries the held payload. Each domain has its own reset,
-asserted asynchronously and released through ``mpt_reset_sync``. In
-``test_mode`` the reset synchronizers are bypassed by the reset pins.
+released through ``mpt_reset_sync``. ``presetn`` is asserted
+asynchronously. ``rst_n`` is asserted through the synchronizer as well, so
+every ``clk`` register enters and leaves reset on ``clk`` edges. The core
+takes the synchronized reset at its registers' asynchronous reset pins,
+and the error chain and the snapshot port registers take it as a
+synchronous reset, one edge later. In ``test_mode`` the reset
+synchronizers are bypassed by the reset pins.
 
 In mode ``shift`` both clocks run at 25 MHz, and ``scan_en`` and
 ``test_mode`` are 1. Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` on

@@ -522,6 +522,28 @@ any shape on a TopMetal2 layer. ``make topmetal2-fails`` writes a stream
 with one TopMetal2 box in cell ``mpt`` and passes only when the check
 reports it.
 
+Reset assertion
+===============
+
+The error chain and the snapshot port registers keep running for one
+``clk`` edge after the core enters reset, so nothing that they sample may
+change between ``clk`` edges. ``make reset-assertion`` loads the final
+netlist in OpenSTA at the slow corner, with ``test_mode`` and ``scan_en`` at
+0 and the timer's clear and preset arcs enabled, so that a register cleared
+by a reset passes the change on as the logic does. It collects the data
+pins of every register and the enable of every clock gate in the error
+chain and the snapshot port registers, and fails when a path from
+``rst_n`` or ``presetn`` reaches any of them. It also fails when it finds
+fewer than 1,000 such inputs, or no path from the core reset
+synchronizer's last stage into them, since the trace would then prove
+nothing. Continuous integration runs the same check on the synthesized
+netlist. ``make reset-assertion-fails`` wires the reset pins of the core
+reset synchronizer's two stages to ``rst_n`` in the loaded netlist, so that
+the core is cleared at once as in release 1.3, and passes only when the
+check reports the inputs that this reaches. On the final netlist of run 041
+(release 1.3) the check fails with 143 inputs reached, among them
+``queue_count`` and ``queue_write_pointer`` of the error chain.
+
 What is not tested
 ==================
 
@@ -538,6 +560,13 @@ What is not tested
   schedule only.
 - An APB access whose access phase falls at ``pclk`` edge 2 or 3 after
   ``rst_n``, where the bridge may or may not yet see the core up.
+- An APB access that the core finishes at the first two ``clk`` edges after
+  ``rst_n`` falls, which then completes normally. The ``resets`` run
+  asserts ``rst_n`` three ``clk`` cycles after the access phase of a
+  covariance read and requires ``apb_pslverr``.
+- A reset that falls while the evaluation unit offers a word, simulated with
+  the netlist's delays. ``make reset-assertion`` checks the structure that
+  rules the case out instead.
 - Scan capture and ``test_mode`` in the bench, which holds them low. Shift
   alone is simulated on the netlist, as described above.
 - The clearing of the weight staging rows after ``rst_n``, because a commit
