@@ -11,7 +11,7 @@
 set block [ord::get_db_block]
 set reset_roots {}
 foreach sync [$block getInsts] {
-  if {![string match "u_*_reset.second_stage*" [$sync getName]]} {
+  if {![string match "u_*_reset.second_stage*" [$sync getName]] || [$sync findITerm Q] eq "NULL"} {
     continue
   }
   set net [[$sync findITerm Q] getNet]
