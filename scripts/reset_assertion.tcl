@@ -63,11 +63,17 @@ if {[llength $inputs] < 1000} {
 # Check that the tracing reaches the port logic at all
 # The core's reset comes from its synchronizer's last stage, so a path from
 # that register through the core's clear arcs into the error chain exists.
-set synchronizer [get_cells u_core_reset.second_stage*]
+# The routed netlist also names the stage's tie cell after it.
+set synchronizer {}
+foreach cell [all_registers -cells] {
+  if {[string match "u_core_reset.second_stage*" [get_full_name $cell]]} {
+    lappend synchronizer $cell
+  }
+}
 if {[llength $synchronizer] != 1} {
   fail "found [llength $synchronizer] last stages of the core reset synchronizer"
 }
-set through [find_timing_paths -from [get_pins [get_full_name $synchronizer]/Q] -to $inputs \
+set through [find_timing_paths -from [get_pins [get_full_name [lindex $synchronizer 0]]/Q] -to $inputs \
                -unconstrained -path_delay max -group_path_count 1 -endpoint_path_count 1]
 if {![llength $through]} {
   fail "no path from the core reset synchronizer into the edge port logic, so the clear arcs are not traced"
