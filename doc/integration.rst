@@ -2,7 +2,7 @@
 Integration notes
 =================
 
-The figures in these notes are from run 041, the build of release 1.3,
+The figures in these notes are from run 042, the build of release 1.4,
 after its ECO.
 
 ``mpt`` is a flat hard macro. You place eight instances in a row from west
@@ -125,15 +125,15 @@ attribute            pins                  value
 ===================  ====================  ================================================
 
 The slews are measured in OpenSTA on a netlist of bare ports, where the load
-is lumped as your timer sees it. The functional models of run 041 have
+is lumped as your timer sees it. The functional models of run 042 have
 these ranges:
 
 ======  =========================  ==================  ==================  ==========================
 corner  ``max_transition`` (ns)    ``clk`` (ns)        ``pclk`` (ns)       ``max_capacitance`` (pF)
 ======  =========================  ==================  ==================  ==========================
-slow    0.0465 to 0.0700           0.0843              0.1014              0.0101 to 0.0489
-typ     0.0294 to 0.0443           0.0548              0.0648              0.0101 to 0.0458
-fast    0.0197 to 0.0291           0.0367              0.0424              0.0101 to 0.0427
+slow    0.0465 to 0.0665           0.0845              0.1074              0.0101 to 0.0543
+typ     0.0294 to 0.0423           0.0548              0.0683              0.0101 to 0.0507
+fast    0.0197 to 0.0280           0.0367              0.0444              0.0101 to 0.0470
 ======  =========================  ==================  ==================  ==========================
 
 A chip that keeps to the limits keeps every port within the conditions the
@@ -145,8 +145,8 @@ Every west and east input pin drives one ``sg13g2_buf_1`` placed at the
 pin, and every west and east output is driven by a buffer at its pin, each
 with a stub of under 3 um. The flow places an ``sg13g2_buf_2`` beside the
 pin of every other input except ``clk`` and ``pclk`` whose loads lie more
-than 40 um from it. In the models of release 1.3 (run 041) the west and
-east input pins carry at most 2.6 fF at the typical corner, and at most
+than 40 um from it. In the models of release 1.4 (run 042) the west and
+east input pins carry at most 2.7 fF at the typical corner, and at most
 2.8 fF (fast corner) in any model, within the 3.5 fF that ``make
 input-pins`` allows. Of the 10 fF that the facing instance's outputs are
 signed off to drive, at least 7.2 fF is therefore left for the channel wire
@@ -187,7 +187,7 @@ boundary with the timing models' clock-to-output and setup (section
 Chaining).
 
 The table gives the clock arrival at the register clock pins of ``clk``,
-from the ``clk`` pin, in run 041 after its ECO. The mean is sign-off's
+from the ``clk`` pin, in run 042 after its ECO. The mean is sign-off's
 ``clock_arrival_clk`` figure of that run. The earliest and latest pins come
 from an OpenSTA session on the same layout with the views' SPEF of each
 corner, which gave the same mean. The figures hold no on-chip variation.
@@ -195,14 +195,14 @@ corner, which gave the same mean. The figures hold no on-chip variation.
 ========  =========  =============  ===========  ===========
 corner    mean (ns)  earliest (ns)  latest (ns)  spread (ns)
 ========  =========  =============  ===========  ===========
-slow      2.20       2.04           2.47         0.44
-typical   1.46       1.33           1.67         0.35
-fast      1.03       0.92           1.20         0.28
+slow      2.28       2.11           2.55         0.44
+typical   1.51       1.39           1.72         0.33
+fast      1.06       0.96           1.24         0.28
 ========  =========  =============  ===========  ===========
 
 ``make insertion`` applies the 5% late derate of the constraints and also
-counts the memory clock pins. On run 041's layout it reads 2.597 ns at the
-latest pin and 0.459 ns of spread at the slow corner, within the
+counts the memory clock pins. On run 042's layout it reads 2.673 ns at the
+latest pin and 0.457 ns of spread at the slow corner, within the
 specification's 2.7 ns and 0.6 ns. Balance your tree with the figure
 measured here. The mean arrival of ``pclk`` is 0.48 ns at slow, 0.31 ns at
 typical and 0.21 ns at fast.
@@ -352,7 +352,7 @@ Power
 ``VDD`` and ``VSS`` leave the block on vertical TopMetal1 straps, which are
 its supply pins. Each strap is 2.2 um wide and runs the height of the core.
 The two nets alternate 37.8 um apart, so each repeats every 75.6 um, and the
-LEF of run 041 has 22 ``VSS`` straps, the first centred 14.56 um from the
+LEF of run 042 has 22 ``VSS`` straps, the first centred 14.56 um from the
 west edge, and 21 ``VDD`` straps, the first at 52.36 um. Inside the block
 the straps reach the Metal1 rails of the cells, and the Metal4 supply pins
 of the memories through horizontal Metal5 straps.
@@ -361,13 +361,13 @@ Run your TopMetal2 straps horizontally across the instance and drop TopVia2
 vias wherever one crosses a strap of its own net. The block has no
 TopMetal2 shape.
 
-Sign-off of run 041 measured a static IR drop of 0.12% on ``VDD`` (1.47 mV)
-and 0.15% on ``VSS`` (1.78 mV) at the typical corner (1.2 V), with the
-124.0 mW of the bench's workload and without glitch power. The sign-off
+Sign-off of run 042 measured a static IR drop of 0.15% on ``VDD`` (1.81 mV)
+and 0.14% on ``VSS`` (1.64 mV) at the typical corner (1.2 V), with the
+125.0 mW of the bench's workload and without glitch power. The sign-off
 configuration names no feed points, so each net was fed along the whole
 length of every TopMetal1 strap. The drop along TopMetal1 between your vias
 is therefore not in these figures. It can be estimated as follows. A
-``VDD`` strap carries about 4.9 mA (103 mA over 21 straps), and TopMetal1
+``VDD`` strap carries about 5.0 mA (104 mA over 21 straps), and TopMetal1
 has 0.021 ohm per square, which is 9.5 mohm per um on a 2.2 um strap. With
 the current drawn evenly along the strap and vias every P um, the peak drop
 between two vias is r i P^2 / 8, where r is the strap's resistance per um
@@ -375,36 +375,36 @@ and i is about 2.4 uA per um. That is 0.25 mV (0.02%) at P = 300 um and
 2.8 mV (0.23%) at P = 1,000 um.
 
 The specification allows 3% of static drop per rail, and the drops of the
-chip and the block add. Of that, the block takes 0.12% on ``VDD`` and
-0.15% on ``VSS``, which leaves 2.88% and 2.85% to the chip, from its supply to
+chip and the block add. Of that, the block takes 0.15% on ``VDD`` and
+0.14% on ``VSS``, which leaves 2.85% and 2.86% to the chip, from its supply to
 the TopMetal1 straps, including the TopMetal1 between your vias. The
 block's own sign-off holds it to the whole 3%, so budget with the measured
 figures and not with that limit.
 
-On the bench's sustained workload the block draws 124.0 mW at the typical
-corner (sign-off of run 041): 94.7 mW internal, 29.2 mW switching and
-0.02 mW leakage, with 34.3 mW in the clock network and 35.9 mW in the
+On the bench's sustained workload the block draws 125.0 mW at the typical
+corner (sign-off of run 042): 95.3 mW internal, 29.6 mW switching and
+0.02 mW leakage, with 35.3 mW in the clock network and 35.9 mW in the
 memories. Sign-off computes power at the typical corner only, from a
 simulation without cell delays, so glitch power is not included.
 
 Leakage at each corner was computed with OpenSTA's ``report_power`` on the
-layout of run 041 after the ECO, in the session that writes that corner's
+layout of run 042 after the ECO, in the session that writes that corner's
 model, with its libraries and the default signal probability of 0.5, so
 state-dependent leakage is averaged. The models carry these figures.
 
 ======  =============  ==============================================
 corner  leakage (uW)   note
 ======  =============  ==============================================
-slow    103.2          1.08 V, 125 C
-typ     22.6           sign-off of run 041 gave 22.3 with the workload
-fast    50.4           cells at -40 C, memories at -55 C
+slow    102.1          1.08 V, 125 C
+typ     22.3           sign-off of run 042 gave 22.1 with the workload
+fast    49.9           cells at -40 C, memories at -55 C
 ======  =============  ==============================================
 
 Placement and chip-level work
 =============================
 
-The outline is 1,616.64 by 2,105.46 um in the LEF of release 1.3 (run
-041). The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole
+The outline is 1,616.64 by 2,105.46 um in the LEF of release 1.4 (run
+042). The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole
 outline, so your routing can cross the instance only on TopMetal2. The bus
 pins are on Metal3 on the west and east edges, within the height of the
 central band. The APB pins are on Metal2 on the north edge and the clock,
@@ -432,12 +432,12 @@ These are left to the chip:
 
 * TopMetal2, for the supply grid, for any signal that crosses the instance
   and for its density fill.
-* Antennas at the boundary. The block's antenna check (sign-off of run 041)
+* Antennas at the boundary. The block's antenna check (sign-off of run 042)
   covers only the wires inside the outline. A net that crosses the outline
   is checked at the chip, where your wire joins the block's. Every signal
   pin of the LEF carries what its net reaches inside the block, as
   ``ANTENNAGATEAREA`` on inputs and ``ANTENNADIFFAREA`` on outputs, summed
-  from the LEF figures of the cells and SRAM pins on that net. In run 041 no
+  from the LEF figures of the cells and SRAM pins on that net. In run 042 no
   antenna diode sits on a signal port net, and ``apb_paddr[0]``,
   ``apb_paddr[1]`` and ``apb_pwdata[24]`` to ``apb_pwdata[31]`` reach no gate
   and carry a gate area of 0. ``make handoff`` fails when a signal pin has
@@ -477,65 +477,65 @@ one-period maximum delay between the clocks, and its hold against ``pclk``
 is not checked. ``test_mode`` is held for the whole test and has no figure.
 
 The hold of ``scan_in[0]`` to ``scan_in[6]`` is positive because the core
-clock reaches the registers about 2.2 ns after the ``clk`` pin at the slow
-corner. In run 041, ``rst_n`` needs 2.5 ns of recovery at the slow corner,
+clock reaches the registers about 2.3 ns after the ``clk`` pin at the slow
+corner. In run 042, ``rst_n`` needs 3.8 ns of recovery at the slow corner,
 because the bypassed reset reaches the core registers through the test-mode
-multiplexer and the reset distribution. It also needs 2.6 ns of setup,
-because the error chain and the snapshot port registers take it through the
-bypassed port reset synchronizer as a synchronous reset, into their data
-pins. ``scan_en`` needs 16.0 ns of setup at the slow corner because it
+multiplexer and the reset distribution. It also needs 3.4 ns of setup,
+because the error chain and the snapshot port registers take the same
+distribution as a synchronous reset, into their data pins. ``scan_en``
+needs 14.3 ns of setup at the slow corner because it
 reaches the scan multiplexer of every register. All of these fit in the 40
 ns shift period.
 
 ``make shift-timing`` writes the table from the routed block, one OpenROAD
 session a corner, with the views' SPEF and ``mpt_shift.sdc``. The figures
-below are from run 041 after its ECO, the build of release 1.3.
+below are from run 042 after its ECO, the build of release 1.4.
 
-.. Generated by make shift-timing MPT_RUN=041, from run 041. Do not edit by hand.
+.. Generated by make shift-timing MPT_RUN=042, from run 042. Do not edit by hand.
 
 ================  =====  ====================  =======  =======  =======
 pin               clock  figure                   slow  typical     fast
 ================  =====  ====================  =======  =======  =======
-``scan_in[0]``    clk    setup                  -0.893   -0.644   -0.491
-``scan_in[0]``    clk    hold                    1.290    0.897    0.666
-``scan_out[0]``   clk    clock to output, max    3.341    2.142    1.460
-``scan_out[0]``   clk    clock to output, min    2.917    1.865    1.281
-``scan_in[1]``    clk    setup                  -0.852   -0.624   -0.481
-``scan_in[1]``    clk    hold                    1.260    0.883    0.665
-``scan_out[1]``   clk    clock to output, max    3.632    2.325    1.585
-``scan_out[1]``   clk    clock to output, min    3.188    2.040    1.392
-``scan_in[2]``    clk    setup                  -0.990   -0.706   -0.517
-``scan_in[2]``    clk    hold                    1.421    0.962    0.692
-``scan_out[2]``   clk    clock to output, max    3.940    2.529    1.715
-``scan_out[2]``   clk    clock to output, min    3.390    2.169    1.485
-``scan_in[3]``    clk    setup                  -1.130   -0.784   -0.572
-``scan_in[3]``    clk    hold                    1.533    1.023    0.737
-``scan_out[3]``   clk    clock to output, max    3.730    2.362    1.582
-``scan_out[3]``   clk    clock to output, min    3.252    2.050    1.385
-``scan_in[4]``    clk    setup                  -0.957   -0.688   -0.509
-``scan_in[4]``    clk    hold                    1.388    0.943    0.684
-``scan_out[4]``   clk    clock to output, max    3.827    2.461    1.690
-``scan_out[4]``   clk    clock to output, min    3.367    2.163    1.491
-``scan_in[5]``    clk    setup                  -0.971   -0.677   -0.502
-``scan_in[5]``    clk    hold                    1.436    0.961    0.696
-``scan_out[5]``   clk    clock to output, max    4.140    2.635    1.787
-``scan_out[5]``   clk    clock to output, min    3.608    2.290    1.563
-``scan_in[6]``    clk    setup                  -0.632   -0.479   -0.372
-``scan_in[6]``    clk    hold                    1.104    0.764    0.570
-``scan_out[6]``   clk    clock to output, max    3.909    2.546    1.770
-``scan_out[6]``   clk    clock to output, min    3.448    2.251    1.568
-``scan_in[7]``    pclk   setup                   0.878    0.529    0.339
-``scan_in[7]``    pclk   hold                   -0.618   -0.377   -0.240
-``scan_out[7]``   pclk   clock to output, max    2.187    1.388    0.928
-``scan_out[7]``   pclk   clock to output, min    1.863    1.178    0.792
-``rst_n``         clk    recovery                2.547    1.356    0.718
-``rst_n``         clk    removal                 1.481    1.007    0.739
-``presetn``       pclk   recovery                1.858    1.136    0.721
-``presetn``       pclk   removal                -0.097   -0.040   -0.013
-``rst_n``         clk    setup                   2.619    1.344    0.639
-``rst_n``         clk    hold                    1.467    0.988    0.724
-``scan_en``       clk    setup                  15.994    9.128    5.198
-``scan_en``       clk    hold                   -0.142    0.098    0.247
+``scan_in[0]``    clk    setup                  -0.986   -0.742   -0.584
+``scan_in[0]``    clk    hold                    1.388    1.003    0.765
+``scan_out[0]``   clk    clock to output, max    4.098    2.620    1.769
+``scan_out[0]``   clk    clock to output, min    3.481    2.219    1.522
+``scan_in[1]``    clk    setup                  -0.713   -0.584   -0.471
+``scan_in[1]``    clk    hold                    1.154    0.859    0.671
+``scan_out[1]``   clk    clock to output, max    3.927    2.482    1.658
+``scan_out[1]``   clk    clock to output, min    3.370    2.119    1.428
+``scan_in[2]``    clk    setup                  -0.679   -0.507   -0.381
+``scan_in[2]``    clk    hold                    1.126    0.780    0.575
+``scan_out[2]``   clk    clock to output, max    3.772    2.418    1.641
+``scan_out[2]``   clk    clock to output, min    3.311    2.113    1.445
+``scan_in[3]``    clk    setup                  -1.294   -0.901   -0.656
+``scan_in[3]``    clk    hold                    1.709    1.149    0.829
+``scan_out[3]``   clk    clock to output, max    3.870    2.497    1.721
+``scan_out[3]``   clk    clock to output, min    3.405    2.195    1.516
+``scan_in[4]``    clk    setup                  -0.965   -0.677   -0.496
+``scan_in[4]``    clk    hold                    1.409    0.945    0.683
+``scan_out[4]``   clk    clock to output, max    3.887    2.496    1.711
+``scan_out[4]``   clk    clock to output, min    3.415    2.192    1.509
+``scan_in[5]``    clk    setup                  -0.877   -0.611   -0.447
+``scan_in[5]``    clk    hold                    1.339    0.892    0.642
+``scan_out[5]``   clk    clock to output, max    3.991    2.571    1.767
+``scan_out[5]``   clk    clock to output, min    3.496    2.254    1.557
+``scan_in[6]``    clk    setup                  -0.811   -0.592   -0.447
+``scan_in[6]``    clk    hold                    1.293    0.882    0.649
+``scan_out[6]``   clk    clock to output, max    4.078    2.662    1.859
+``scan_out[6]``   clk    clock to output, min    3.601    2.353    1.648
+``scan_in[7]``    pclk   setup                   0.838    0.514    0.347
+``scan_in[7]``    pclk   hold                   -0.531   -0.340   -0.226
+``scan_out[7]``   pclk   clock to output, max    2.048    1.298    0.871
+``scan_out[7]``   pclk   clock to output, min    1.754    1.108    0.746
+``rst_n``         clk    recovery                3.818    2.131    1.165
+``rst_n``         clk    removal                -0.333   -0.049    0.105
+``presetn``       pclk   recovery                1.699    1.028    0.649
+``presetn``       pclk   removal                -0.167   -0.082   -0.047
+``rst_n``         clk    setup                   3.425    1.929    1.059
+``rst_n``         clk    hold                    1.405    0.968    0.719
+``scan_en``       clk    setup                  14.343    8.165    4.628
+``scan_en``       clk    hold                   -0.166    0.258    0.393
 ================  =====  ====================  =======  =======  =======
 
 Shift models
@@ -552,31 +552,32 @@ follows:
   ``setup_rising`` and ``hold_rising`` arcs against their own clock, so your
   timer checks them even where its recovery checks are turned off. For
   ``rst_n`` the same arcs also cover its setup and hold into the
-  synchronous resets. In run 041's slow shift model, at the smallest clock
-  slew, they read 2.538 ns (rise) and 2.614 ns (fall) of setup and
-  1.489 ns and 1.472 ns of hold, against the table's 2.547 ns of recovery,
-  2.619 ns of setup, 1.481 ns of removal and 1.467 ns of hold.
+  synchronous resets. In run 042's slow shift model, at the smallest clock
+  slew, they read 3.809 ns (rise) and 2.895 ns (fall) of setup and
+  1.318 ns and 1.410 ns of hold. The table's larger of recovery and setup
+  is 3.818 ns, and of removal and hold 1.405 ns.
 * The functional data pins keep setup and hold arcs, because the flat
   netlist times them in mode ``shift`` too.
 
 ``make model-compare`` compares each shift model with the routed netlist in
 mode ``shift`` under the same three port conditions and allowance as the
-functional models. The figures below are from run 041 after its ECO. The
+functional models. The figures below are from run 042 after its ECO. The
 worst figure of every corner and mode is a clock-to-output of
 ``apb_prdata`` under the slow and heavy condition.
 
 ======  ======  =======  ===================  =========  ==========  ==========  ==================
 corner  mode    figures  figure               flat (ns)  model (ns)  difference  share of allowance
 ======  ======  =======  ===================  =========  ==========  ==========  ==================
-slow    func      6,285  ``apb_prdata[13]``       2.118       2.106      -0.012                 18%
-slow    shift     6,294  ``apb_prdata[13]``       2.118       2.106      -0.012                 18%
-typ     func      6,285  ``apb_prdata[13]``       1.485       1.472      -0.014                 27%
-typ     shift     6,294  ``apb_prdata[13]``       1.485       1.472      -0.014                 27%
-fast    func      6,285  ``apb_prdata[13]``       0.963       0.950      -0.013                 26%
-fast    shift     6,294  ``apb_prdata[13]``       0.963       0.950      -0.013                 26%
+slow    func      6,285  ``apb_prdata[4]``        2.062       2.050      -0.012                 19%
+slow    shift     6,294  ``apb_prdata[4]``        2.279       2.266      -0.013                 19%
+typ     func      6,285  ``apb_prdata[4]``        1.453       1.439      -0.014                 28%
+typ     shift     6,294  ``apb_prdata[4]``        1.453       1.439      -0.014                 28%
+fast    func      6,285  ``apb_prdata[4]``        0.949       0.936      -0.013                 26%
+fast    shift     6,294  ``apb_prdata[4]``        0.949       0.936      -0.013                 26%
 ======  ======  =======  ===================  =========  ==========  ==========  ==================
 
-The slow figures are earliest arrivals, the others latest arrivals.
+The slow figure of mode ``func`` is an earliest arrival, the others are
+latest arrivals.
 
 ``make model-compare-fails`` plants faults in copies of both typical
 models. In the shift model, the setup of ``scan_in[3]`` is lowered by

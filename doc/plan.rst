@@ -455,9 +455,12 @@ Reset distribution
 ------------------
 
 Each reset synchronizer sits beside its reset pin, and its test-mode
-multiplexer drives the whole reset net. In the clock tree step the
-multiplexer becomes an ``sg13g2_mux2_2`` and drives an ``sg13g2_buf_16``
-beside it, which drives the buffer tree that placement built. Without that
+multiplexer drives the whole reset net. The core's net also reaches the
+synchronous resets of the error chain and the snapshot port registers.
+Synthesis maps the APB multiplexer to a mux2 cell, which the clock tree
+step makes an ``sg13g2_mux2_2``, and the core's to a nor, an and-or and an
+inverter. The step puts an ``sg13g2_buf_16`` after the mux2 and after the
+and-or, which drives the buffer tree that placement built. Without that
 buffer the multiplexer drove the first wire of the core reset, about
 900 um, at a 1.8 ns slew in run 013, and the release missed recovery by
 0.23 ns. The recovery and removal checks are setup and hold checks to the

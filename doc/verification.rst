@@ -429,11 +429,11 @@ In the shift model:
 Results
 -------
 
-On the layout of run 041 after the ECO, all 6,285 figures of each
+On the layout of run 042 after the ECO, all 6,285 figures of each
 functional model and all 6,294 of each shift model agreed, every pin met
 its limit, and all seven planted faults were reported. The worst figure of
-every corner and mode was a clock-to-output of ``apb_prdata[13]`` under
-``slow_heavy``, 12 to 14 ps apart and at most 27% of its allowance (the
+every corner and mode was a clock-to-output of ``apb_prdata[4]`` under
+``slow_heavy``, 12 to 14 ps apart and at most 28% of its allowance (the
 integration notes give them). Run 036's models had 6,306 and 6,318 figures.
 Release 1.2 leaves ``apb_paddr[0]`` and ``apb_paddr[1]`` unread, so they
 have no check arcs, and the difference was not broken down further. The
@@ -542,7 +542,8 @@ reset synchronizer's two stages to ``rst_n`` in the loaded netlist, so that
 the core is cleared at once as in release 1.3, and passes only when the
 check reports the inputs that this reaches. On the final netlist of run 041
 (release 1.3) the check fails with 143 inputs reached, among them
-``queue_count`` and ``queue_write_pointer`` of the error chain.
+``queue_count`` and ``queue_write_pointer`` of the error chain. On run
+042's it passes, and its planted fault reaches 156 inputs.
 
 What is not tested
 ==================

@@ -39,3 +39,4 @@ run,rtl,stage,logic_cells,core_um,start_util_pct,placed_util_pct,wns_ns,tns_ns,h
 040,888dcdf (placement of run 038),"clock tree and global route with the 12 weight rows' gates copied (36 copies): placement estimate of the latest sink 2.553 ns against 2.482 ns without copies; global route stopped with congestion (GRT-0116)",,1615 x 2098,52.0,,-0.129 (global route repair),,,GRT-0116,not run,,038-clock-gate-copy-trials.rst
 039,9227e6b; a58161e from the clock tree; e90428f from fill,"make eco, then make signoff --record (release 1.2): edge port reset on clk edges, BRIDGE_STATUS on bits 11:2, capped ECO balance; insertion 2.596 ns, skew 0.585 ns; sign-off without a verdict: stopped with DRC running, then a second run ended after DRC without a report",,1615 x 2098,52.0,,+0.350 (sign-off func slow),,+0.110 (sign-off func fast),0,not ended,,039-release-1.2-build.rst
 041,run 039 to eco2; 9c2ec41 from eco3,"third ECO round with the early-sink balance, then make signoff --record (release 1.3); SIGNOFF OPEN, TM2.c open (tool); insertion 2.597 ns, skew 0.459 ns",64797,1615 x 2098,52.0,64.0,+0.326 (sign-off func slow),0,+0.109 (sign-off func fast),0,1 (TM2.c),1496070,041-release-1.3-build.rst
+042,cba9b8a (b948953 for the reset assertion check),"make signoff --record from synthesis in a clean clone (release 1.4): core reset asserted on clk edges; SIGNOFF OPEN, TM2.c open (tool); insertion 2.673 ns, skew 0.457 ns; reset assertion check stopped on a tie cell, passed when rerun with b948953",64645,1615 x 2098,52.0,63.7,+0.270 (sign-off func slow),0,+0.097 (sign-off func fast),0,1 (TM2.c),1487971,042-release-1.4-build.rst

@@ -12,7 +12,7 @@ weight memory.
 
 ![routed layout](doc/layout.png)
 
-Routed layout of run 041 after the ECO (release 1.3), drawn by `make
+Routed layout of run 042 after the ECO (release 1.4), drawn by `make
 picture`: banks 0 to 2 in the north stack, banks 3 to 5 and the weight
 memory in the south stack, each with its capture registers packed in front
 of its pins. Registers are coloured by unit: lanes (blue), scheduler
@@ -21,99 +21,102 @@ chain (purple), host side (pink). Other cells are grey.
 
 ## Targets and results
 
-Release 1.3 is commit 9c2ec41 (release notes in `doc/release-1.3.rst`),
-built as run 041 on 8 threads (record `runs/041-release-1.3-build.rst`).
-Its third ECO round pads the clock sinks that the earlier repairs left
-early; everything before that round is release 1.2's (commit e90428f, run
-039, `doc/release-1.2.rst`), whose results up to the second ECO round run
-041 took over. `make signoff MPT_RUN=041 SIGNOFF_ARGS=--record` gave
-SIGNOFF OPEN with one open item, the 'tool:' row TM2.c (see Status), and
-every own check passed, so release 1.3 is not signed off. The repository
-holds no tags, so a release is named by its commit. Every figure below is
-from run 041 and `runs/signoff.csv` holds its sign-off figures. No figure
-counts fill capacitance, because sign-off extracts the routed database and
-the fill exists in the stream alone.
+Release 1.4 is commit b948953 (release notes in `doc/release-1.4.rst`).
+It asserts the core's reset on `clk` edges, so that the error chain never
+samples a register cleared between edges. Run 042 built commit cba9b8a
+from synthesis in a clean clone on 12 threads, `make signoff MPT_RUN=042
+SIGNOFF_ARGS=--record` (record `runs/042-release-1.4-build.rst`); b948953
+changes only the own check `make reset-assertion`, which stopped on a tie
+cell in that run and was rerun on run 042's netlist with the fix. The
+sign-off run gave SIGNOFF OPEN with one open item, the 'tool:' row TM2.c
+(see Status), and every own check passed after that rerun, so release 1.4
+is not signed off. The repository holds no tags, so a release is named by
+its commit. Every figure below is from run 042 and `runs/signoff.csv`
+holds its sign-off figures. No figure counts fill capacitance, because
+sign-off extracts the routed database and the fill exists in the stream
+alone.
 
 | target | specification | measured | source | state |
 | --- | --- | --- | --- | --- |
-| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.326 ns at slow | sign-off | met |
-| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.109 ns at fast, +0.188 ns at typical, +0.264 ns at slow | sign-off | met |
-| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | hold +0.109 ns at fast, setup +18.889 ns at slow | sign-off | met |
-| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.597 ns and 0.459 ns at slow | `make insertion` on sign-off's extraction | met |
-| clock pin slew | <= 150 ps at typical | 80.98 ps worst of 9,968 register clock pins | sign-off `clocks` | met |
+| setup, mode `func`, both clocks | slack >= 0 at slow, 5% OCV, extracted | +0.270 ns at slow | sign-off | met |
+| hold, mode `func` | slack >= 0 at slow, typical and fast | +0.097 ns at fast, +0.166 ns at typical, +0.205 ns at slow | sign-off | met |
+| mode `shift` at 25 MHz | setup, hold and removal slack >= 0 | hold +0.097 ns at fast, setup +17.608 ns at slow | sign-off | met |
+| clock insertion and skew | <= 2.7 ns, <= 0.6 ns, memory clock pins included | 2.673 ns and 0.457 ns at slow | `make insertion` on sign-off's extraction | met |
+| clock pin slew | <= 150 ps at typical | 118.6 ps worst of 9,966 register clock pins | sign-off `clocks` | met |
 | slew, capacitance, fanout | Liberty and SDC limits | met | sign-off `electrical` | met |
-| west and east input pins | at most 3.5 fF each in every model, so that 6.5 fF of the outputs' 10 fF is left for the channel | at most 2.6 fF at typical, 2.8 fF worst (fast), so 7.2 fF (39 um of Metal3) is left for the channel | `make input-pins` | met |
+| west and east input pins | at most 3.5 fF each in every model, so that 6.5 fF of the outputs' 10 fF is left for the channel | at most 2.7 fF at typical, 2.8 fF worst (fast), so 7.2 fF (39 um of Metal3) is left for the channel | `make input-pins` | met |
 | snapshot pass-through | <= 3 cycles, identical | 2 cycles in every configuration | bench goals | met |
 | error pass-through | <= 3 cycles | 2 cycles | bench goals | met |
 | snapshot rate | one every 8 cycles, no drop | 8 cycles, 0 dropped | bench goals | met |
 | 16-bin evaluation | < 1,600 cycles | 1,037 cycles at full load | bench goals | met |
-| static IR drop | <= 3% per rail | 0.15% (1.78 mV) worst (`VSS`), fed at the TopMetal1 pins, at 124.0 mW | sign-off `ir` | met inside the block |
-| timing models | within 3% or 50 ps of the netlist | 6,285 figures a corner in mode `func` and 6,294 in mode `shift` within their allowance at slow, typical and fast, under three port conditions, pin limits met; worst 27% of the allowance (`apb_prdata[13]` clock-to-output, 12 to 14 ps); the check arcs are measured on the same netlist (integration notes) | `make model-compare` | met |
+| static IR drop | <= 3% per rail | 0.15% (1.81 mV) worst (`VDD`), fed at the TopMetal1 pins, at 125.0 mW | sign-off `ir` | met inside the block |
+| timing models | within 3% or 50 ps of the netlist | 6,285 figures a corner in mode `func` and 6,294 in mode `shift` within their allowance at slow, typical and fast, under three port conditions, pin limits met; worst 28% of the allowance (`apb_prdata[4]` clock-to-output, 12 to 14 ps); the check arcs are measured on the same netlist (integration notes) | `make model-compare` | met |
 | outline | 1.3 tall to 1 wide, 52% at the start | 1,614.72 x 2,097.90 um core, 52.0% at the start; die 1,616.64 x 2,105.46 um, 3,403,771 um2 against a goal of at most 3,470,000 um2 | floorplan check, sign-off `goals` | met |
 | west and east pins | same offsets and layers | same y and Metal3 on every pin pair | floorplan check | met |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified; no TopMetal2 shape | floorplan check, sign-off `routing`, `make topmetal2` | met |
-| scan | full scan, 8 chains, gated clocks | 8 chains (7 on clk, 1 on pclk) shift correctly on the routed netlist of run 041 | `make scan-shift` | met for shift |
+| scan | full scan, 8 chains, gated clocks | 8 chains (7 on clk, 1 on pclk) shift correctly on the routed netlist of run 042 | `make scan-shift` | met for shift |
 | control outputs after reset | none unknown in a four-state simulation | none unknown in 400 cycles after reset | `make fourstate`, elaborated RTL | met on RTL |
+| reset assertion | the error chain and the snapshot port registers sample nothing that a reset changes between `clk` edges (interface specification, Resets) | no path from `rst_n` or `presetn` through clear or preset arcs into their 5,091 register and clock gate inputs (143 on run 041's netlist) | `make reset-assertion` | met |
 | netlist against RTL | proved, or random cycles where unproved | matched to the RTL (6 of 6 items), with `scan_en` and `test_mode` at 0 and the scan outputs left out | sign-off `rtl` | met |
 | DRC and LVS | no violation | DRC with the kit's density rules: 1 rule open, TM2.c (TopMetal2 0% against 25%, left to the chip), every other rule met, LVS clean | sign-off `drc`, `lvs` | open (tool) |
-| cells | about 32,000 | 64,797 logic cells (L = 6) | sign-off `size` | over the estimate; inside the sign-off size bar |
+| cells | about 32,000 | 64,645 logic cells (L = 6) | sign-off `size` | over the estimate; inside the sign-off size bar |
 
 ## Status
 
-Closed in run 041: the clock skew, 0.459 ns (0.585 ns in run 039 and
-0.474 ns in release 1.1), after the third ECO round padded the subtree that
-the earlier repairs had left early (`runs/041-release-1.3-build.rst`).
-Closed in run 039 and kept in run 041: the insertion delay, 2.597 ns
-against 2.7 ns (2.747 ns in release 1.1), the edge outputs' reset on `clk`
-edges and the `BRIDGE_STATUS` decode, each with a bench check that failed
-on the previous RTL.
+Closed in run 042: the error chain's reset hazard. In release 1.3 the core
+was cleared by `rst_n` at once while the chain ran two more `clk` edges,
+so a word offered just before a reset could leave `err_out` with its bin
+field cleared, or a second time. One synchronizer now asserts and releases
+the `clk` domain's reset on `clk` edges (interface specification, Resets),
+and `make reset-assertion`, which fails on run 041's netlist, passes on run
+042's. Closed earlier and kept: the insertion delay and skew within their
+limits, the edge outputs' reset on `clk` edges and the `BRIDGE_STATUS`
+decode.
 
 Open:
 
 - `mpt:drc:rule/TM2.c` (tool): the density deck judges the kit's global
   TopMetal2 density over the block's outline, while the specification
   leaves TopMetal2 to the chip, so the block's stream reads 0%. `make
-  topmetal2` stands in. Run 041's sign-off gave the same verdict, as runs
-  034 and 037 did.
+  topmetal2` stands in. Run 042's sign-off gave the same verdict, as runs
+  034, 037 and 041 did.
 
 `signoff run --release` was not run, because it allows no open item.
 
-Figures against release 1.1 (run 036): mode `shift` setup at slow is worse,
-+19.577 to +18.889 ns. Its worst paths now run from `rst_n` into the
-error chain's synchronous reset, which the edge port reset of release 1.2
-brought in; no change was tried for it. The `VSS` drop is 1.78 mV against
-1.77 mV, the model comparison's worst figure is 27% of its allowance
-against 23%, and the logic cells rose from 64,656 to 64,797 with release
-1.2's RTL. Func setup at slow rose from +0.236 to +0.326 ns, hold at fast
-from +0.091 to +0.109 ns, and the clock pin slew fell from 108.82 to
-80.98 ps. The weight rows' gated trees are still the latest sinks
-(2.597 ns); copying their clock gates was tried in runs 038 and 040 and
-failed global route (`runs/038-clock-gate-copy-trials.rst`).
+Figures against release 1.3 (run 041), each within its limit: the
+insertion delay rose from 2.597 to 2.673 ns (limit 2.7 ns), with skew
+0.457 ns against 0.459 ns. The new placement's latest sink is a lane
+pipeline register (`u_update.u_lane[2].u_pipeline.stage_row[17]`), and
+the ECO's balance pads early sinks but does not shorten the latest. Func setup at slow
+fell from +0.326 to +0.270 ns, hold at fast from +0.109 to +0.097 ns and
+at slow from +0.264 to +0.205 ns. Mode `shift` setup at slow fell from
++18.889 to +17.608 ns; its worst path now runs from `rst_n` through the
+core reset distribution to the recovery check of `u_eval.issue_valid`. The
+clock pin slew rose from 80.98 to 118.6 ps, the worst rail drop from 1.78
+to 1.81 mV, the power from 124.0 to 125.0 mW and the model comparison's
+worst figure from 27% to 28% of its allowance. The logic cells fell from
+64,797 to 64,645. No change was tried for any of these.
 
-`make fill-timing` on run 041 bounds the fill's effect: with every metal
-filler drawn as a grounded wire, func setup at slow falls from +0.326 to
-+0.056 ns and the insertion delay rises from 2.597 to 2.722 ns, above the
-2.7 ns limit. Grounded filler overstates the coupling of floating fill, so
-these are upper bounds of the change, and the signed figures count no
-fill.
+`make fill-timing` was not run on run 042. On run 041 it took func setup
+at slow from +0.326 to +0.056 ns and the insertion delay from 2.597 to
+2.722 ns with every metal filler drawn as a grounded wire, an upper bound
+of the fill's effect. Run 042's insertion is 0.076 ns later, and its bound
+was not measured.
 
 Weaknesses that no check catches: the Liberty check arcs are measured on the
 same netlist and SPEF that the model comparison uses, so that comparison is
 not independent for setup and hold; one mutant survives (`served[4]`),
 which by the plan's pair schedule no test at the ports can catch
-(verification notes, Mutants). A stricter
-antenna reading, the kit's deck changed to count a diffusion only on the
-layers that already join it, was run on run 041's GDS (KLayout, 23 min,
-outside `make signoff`). It finds three gate groups above the ratio of 200
-that the kit's deck and sign-off pass: one at the data input of
-`u_weight_store.memory_data[35]` (201.5 on Metal3), inside the 220 that the
-sign-off command's notes on this kit allow for that reading, and two at gates
-inside bank 3's memory, the kit's macro (224.9 and 271.5 from Metal4 up),
-which are above it. The nets of those two were not traced, and nothing was
-repaired.
+(verification notes, Mutants). The stricter antenna reading (the kit's
+deck changed to count a diffusion only on the layers that already join
+it) was run on run 041's GDS only. It found two gate groups inside bank
+3's memory at 224.9 and 271.5, above the 220 that the sign-off command's
+notes on this kit allow, which were not traced or repaired; run 042's GDS
+was not read this way. With `clk` stopped, `BRIDGE_STATUS` does not follow
+`rst_n` (design review T2); the specification requires `clk` in reset.
 
 Not covered by a check: glitch power, and fill capacitance in the signed
-timing (bounded above).
+timing.
 
 ## Layout of the repository
 
@@ -146,7 +149,7 @@ version 12, whose kit models leave nets undriven), and NumPy in
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI test: bench, coverage and mutants through `signoff`, the four-state reset simulation and its failing case, the flow through placement, the floorplan and scan check with its planted-fault case, and early sign-off on the placed database |
+| `make test` | the CI test: bench, coverage and mutants through `signoff`, the four-state reset simulation and its failing case, the flow through placement, the floorplan and scan check with its planted-fault case, early sign-off on the placed database, and the reset assertion check on the synthesized netlist with its planted-fault case |
 | `make bench` | all testbench runs on the RTL |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | the flow to the routed layout and GDS |
@@ -160,6 +163,7 @@ version 12, whose kit models leave nets undriven), and NumPy in
 | `make topmetal2` | no TopMetal2 shape in the filled stream (`make topmetal2-fails` shows a TopMetal2 box is found) |
 | `make scan-shift` | a shift through every scan chain of the routed netlist (`make scan-shift-fails` shows broken chains are found) |
 | `make fourstate` | four-state reset simulation in Icarus (`make fourstate-fails` shows that a run without reset fails) |
+| `make reset-assertion` | no path from `rst_n` or `presetn`, through the clear and preset arcs of the registers that a reset clears, into the error chain and the snapshot port registers, on the routed netlist in OpenSTA (`make reset-assertion-fails` shows that a core reset cleared at once by `rst_n` is found) |
 | `make insertion` | clock insertion delay and skew at the slow corner over every register and memory clock pin, on sign-off's extraction of the layout after the ECO |
 | `make picture` | redraws `doc/layout.png` from the layout after the ECO |
 
