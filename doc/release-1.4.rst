@@ -4,7 +4,8 @@ lammergeier-MPT release 1.4
 
 Release 1.4 of ``mpt``, the monopulse tracking engine, is release 1.3 with
 the core's reset asserted on ``clk`` edges. Release 1.4 is commit
-``cba9b8a``, built from synthesis as run 042. The repository holds no
+``b948953``. Its layout was built from synthesis as run 042, at commit
+``cba9b8a``, which differs from it in one own check alone. The repository holds no
 tags, so each release is named by its commit; release 1.3 remains
 buildable from commit ``9c2ec41``, release 1.2 from ``e90428f``, release
 1.1 from ``1f0b13c`` and release 1.0 from ``7990509``.
