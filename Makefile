@@ -41,7 +41,7 @@ ci test: mutants fourstate fourstate-fails check-floorplan check-floorplan-fails
 # run ends. The target fails when the sign-off run or an own check fails.
 OWN_CHECKS = fourstate insertion scan-shift scan-shift-fails views model-compare model-compare-fails \
   input-pins input-pins-fails topmetal2 topmetal2-fails handoff handoff-fails bank-collision-fails \
-  reset-assertion reset-assertion-fails
+  weight-valid-fails reset-assertion reset-assertion-fails
 .PHONY: own-checks
 own-checks: $(OWN_CHECKS)
 
@@ -139,6 +139,12 @@ topmetal2-fails:
 .PHONY: bank-collision-fails
 bank-collision-fails:
 	tests/cases/bank_collision.sh
+
+# The stepped commits of the sharing run, on a weight store that raises
+# weight_data_valid outside a fetch
+.PHONY: weight-valid-fails
+weight-valid-fails:
+	tests/cases/weight_valid_fault.sh
 
 # Four-state reset simulation, and its case without a reset that must fail
 .PHONY: fourstate fourstate-fails

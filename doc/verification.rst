@@ -142,7 +142,7 @@ Runs
 ====
 
 The run is chosen with ``+test=NAME``. All eight runs together simulate
-about 1.9 ms and take a few seconds.
+about 2.1 ms and take a few seconds.
 
 .. list-table::
    :header-rows: 1
@@ -202,8 +202,8 @@ about 1.9 ms and take a few seconds.
      - R3, S2, S3
    * - ``sharing``
      - A live read, and then an evaluation start, stepped through every cycle of a snapshot of a bin updated every
-       8 cycles.
-     - Bank port sharing, evaluation fetch
+       8 cycles. Then weight commits stepped through a bin's evaluation (see Commits during an evaluation).
+     - Bank port sharing, evaluation fetch, ``WEIGHT_COMMIT`` and an evaluation
      - R2, S4
 
 Counting updates
@@ -247,6 +247,32 @@ Before ``presetn`` is released, owned snapshots and western words are held
 back until the snapshot buffer and the error chain are empty, so that the
 snapshot and the word of the first ``clk`` cycle must be taken at once.
 The run fails on the first transfer that misses its cycle or its outcome.
+
+Commits during an evaluation
+----------------------------
+
+A commit's copy may run while an evaluation fetches the weights of other
+bins (*lammergeier-MPT interface*, Shared resources). The ``sharing`` run
+first commits a full random weight set for every bin and measures the
+spacing of two error words, 63 cycles with seed 1. It then stages one
+weight of a rotating bin and commits it after each error word, at a delay
+that starts at 0 and grows by one cycle each time, up to the spacing plus
+7. Because ``pclk`` and ``clk`` are unrelated, the copies end at scattered
+cycles of a bin's evaluation, not at exactly one-cycle steps. Every error
+word must still match the model for one weight version of its bin.
+
+``tests/cases/weight_valid_fault.sh`` (``make weight-valid-fails``) is the
+failing case. It copies the RTL, raises the weight store's
+``weight_data_valid`` whenever its step count is 2 or more, outside a fetch
+too, builds the bench and passes only when the ``sharing`` run stops at an
+error word that matches no state of the model. With seed 1 it stopped at
+bin 6 at cycle 26,225, and every other run passed with the fault. The
+build takes about 7 minutes, and ``make signoff`` runs the case among its
+own checks. Read from the RTL, the fault writes the weight
+memory's last read word into one row of the evaluation's weight buffer when
+a fetch is granted in the first cycle after a copy, while the bin before it
+still reads that row in its beam-term phase. This was not confirmed with a
+probe in the simulation.
 
 Unsaturated errors
 ------------------

@@ -2868,7 +2868,7 @@ module mpt_tb;
   // ------------------------------------------------------------------
 
   task automatic run_sharing();
-    watchdog_cycles = 20000;
+    watchdog_cycles = 50000;
     bring_up();
     write_ctrl(1'b1, 0, 1, 4);
     set_owned_bins(0, 15);
@@ -2893,7 +2893,62 @@ module mpt_tb;
       wait_evals(3000);
     end
     $display("[%0d] evaluation starts through every cycle of a snapshot matched", cycle);
+
+    // step weight commits through a bin's evaluation
+    commits_through_bins();
     finish_run(0);
+  endtask
+
+  // Wait for the next local error word
+  task automatic wait_local_word(input int limit_cycles);
+    int seen;
+    longint deadline;
+    seen = local_words;
+    deadline = cycle + limit_cycles;
+    while (local_words == seen) begin
+      @(negedge clk);
+      if (cycle > deadline) begin
+        fail($sformatf("no local error word within %0d cycles", limit_cycles));
+      end
+    end
+  endtask
+
+  // Commit one weight at a delay that grows by one cycle after each error
+  // word, so that the copies end throughout a bin's evaluation. Every
+  // evaluated bin must still match the model with all old or all new
+  // weights.
+  task automatic commits_through_bins();
+    longint first_word;
+    int bin_cycles;
+    int bin;
+
+    // give every bin a full weight set
+    for (bin = 2; bin < LOCAL_BINS; bin++) begin
+      load_weights(bin, 2047);
+    end
+    $display("[%0d] weights committed for all bins", cycle);
+
+    // measure the spacing of error words
+    start_eval();
+    wait_local_word(2000);
+    first_word = cycle;
+    wait_local_word(2000);
+    bin_cycles = int'(cycle - first_word);
+    $display("[%0d] error words %0d cycles apart, committing at delays 0 to %0d", cycle, bin_cycles, bin_cycles + 7);
+
+    // commit a weight of a rotating bin at each delay
+    for (int delay = 0; delay < bin_cycles + 8; delay++) begin
+      bin = delay % LOCAL_BINS;
+      stage_weight(bin, $urandom_range(0, WEIGHTS - 1), random_weight(2047));
+      if (eval_low.size() < 2) begin
+        start_eval();
+      end
+      wait_local_word(2000);
+      repeat (delay) @(negedge clk);
+      commit_weights();
+    end
+    wait_evals(3000);
+    $display("[%0d] %0d weight commits stepped through a bin's evaluation matched", cycle, bin_cycles + 8);
   endtask
 
   // ------------------------------------------------------------------

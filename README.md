@@ -83,6 +83,12 @@ Open:
 
 `signoff run --release` was not run, because it allows no open item.
 
+The `sharing` run gained weight commits stepped through a bin's evaluation
+after run 042 (verification notes, Commits during an evaluation), with
+`make weight-valid-fails` as its failing case. No RTL changed. The new step
+has run on the RTL in `make bench` and `make mutants`, but sign-off's
+gate-level check has not run it on a netlist.
+
 Figures against release 1.3 (run 041), each within its limit: the
 insertion delay rose from 2.597 to 2.673 ns (limit 2.7 ns), with skew
 0.457 ns against 0.459 ns. The new placement's latest sink is a lane
@@ -162,6 +168,7 @@ version 12, whose kit models leave nets undriven), and NumPy in
 | `make input-pins` | every west and east input pin at most 3.5 fF in every model, and the channel wire that the worst pin leaves (`make input-pins-fails` shows a pin over the limit is found) |
 | `make topmetal2` | no TopMetal2 shape in the filled stream (`make topmetal2-fails` shows a TopMetal2 box is found) |
 | `make scan-shift` | a shift through every scan chain of the routed netlist (`make scan-shift-fails` shows broken chains are found) |
+| `make weight-valid-fails` | shows that the `sharing` run's stepped weight commits find a weight store that raises `weight_data_valid` outside a fetch |
 | `make fourstate` | four-state reset simulation in Icarus (`make fourstate-fails` shows that a run without reset fails) |
 | `make reset-assertion` | no path from `rst_n` or `presetn`, through the clear and preset arcs of the registers that a reset clears, into the error chain and the snapshot port registers, on the routed netlist in OpenSTA (`make reset-assertion-fails` shows that a core reset cleared at once by `rst_n` is found) |
 | `make insertion` | clock insertion delay and skew at the slow corner over every register and memory clock pin, on sign-off's extraction of the layout after the ECO |
